@@ -1,0 +1,1 @@
+design = "designs/crux_pmu.json"
