@@ -55,4 +55,25 @@ package crux_pkg;
   localparam logic [11:0] REG_TIME_HI = 12'h014;
   localparam logic [15:0] ID_VERSION = 16'h0001;
 
+  // Field widths
+  localparam int COUNT_WIDTH = 48;
+  localparam int EVENT_WIDTH = 6;
+  localparam int SLOT_MASK_WIDTH = 4;
+  localparam int SLOT_MASK_LSB = 16;
+  localparam int REC_COUNTER_WIDTH = 5;
+
+  // Population count of up to 32 bits, as a balanced adder tree
+  function automatic logic [5:0] count_ones(input logic [31:0] bits);
+    logic [31:0][5:0] sums;
+    for (int i = 0; i < 32; i++) begin
+      sums[i] = {5'b0, bits[i]};
+    end
+    for (int width = 32; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        sums[i] = sums[2*i] + sums[2*i+1];
+      end
+    end
+    return sums[0];
+  endfunction
+
 endpackage

@@ -1,0 +1,141 @@
+// One source at the merge: input queue, watermark W with its valid bit, idle flag and credit return
+module crux_merge_input #(
+  parameter int           DEPTH  = crux_pkg::MERGE_QUEUE_DEPTH,
+  parameter logic [127:0] STORED = '1
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         active,
+  input  logic         scan_en,
+
+  input  logic         message_valid,
+  input  logic         message_null,
+  input  logic         message_idle,
+  input  logic [127:0] message_data,
+  input  logic         forget_bound,
+  input  logic         forget_idle,
+
+  input  logic         pop,
+  output logic         credit,
+
+  output logic         head_valid,
+  output logic [127:0] head,
+  output logic         bound_known,
+  output logic [47:0]  bound,
+  output logic         idle,
+  output logic         full
+);
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+
+  // Control gate
+  logic gated_clk;
+
+  crux_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (active | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk)
+  );
+
+  // Queue control
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH:0]   count;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (message_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + (POINTER_WIDTH+1)'(message_valid) - (POINTER_WIDTH+1)'(pop);
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign full = count == (POINTER_WIDTH+1)'(DEPTH);
+
+  // Queue entries, one gate each so that the entries need no hold path. Record bits that this
+  // source always sends as zero are not stored.
+  logic [DEPTH-1:0][127:0] entries;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] entry;
+
+    crux_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((message_valid & (write_pointer == POINTER_WIDTH'(i))) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= message_data;
+    end
+
+    assign entries[i] = entry;
+  end
+
+  assign head = entries[read_pointer] & STORED;
+
+  // Watermark W, the last message's timestamp plus one, and the idle flag of that message.
+  // Enabling profiling forgets W, even against a message at the same edge, which may be a null
+  // from before a timestamp load. The idle flag is forgotten while profiling is on, so that the
+  // drain waits for a message sent after the last enabled cycle.
+  logic        watermark_valid;
+  logic [47:0] watermark;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      watermark_valid <= 1'b0;
+      idle <= 1'b1;
+      credit <= 1'b0;
+    end else begin
+      if (message_valid || message_null) begin
+        watermark_valid <= 1'b1;
+        idle <= message_idle;
+      end
+      if (forget_bound) begin
+        watermark_valid <= 1'b0;
+      end
+      if (forget_idle) begin
+        idle <= 1'b0;
+      end
+      credit <= pop;
+    end
+  end
+
+  logic watermark_clk;
+
+  crux_clock_gate u_watermark_gate (
+    .clk        (clk),
+    .enable     ((active & (message_valid | message_null)) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (watermark_clk)
+  );
+
+  always_ff @(posedge watermark_clk) begin
+    watermark <= message_data[127:80] + 48'd1;
+  end
+
+  assign bound_known = watermark_valid || head_valid;
+  assign bound = head_valid ? head[127:80] : watermark;
+
+  // Protocol checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(message_valid && full)) else $error("record to a full merge queue");
+      assert (!(message_valid && message_null)) else $error("record and null together");
+      assert (!(pop && !head_valid)) else $error("pop from an empty merge queue");
+    end
+  end
+
+endmodule

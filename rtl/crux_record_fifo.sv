@@ -1,0 +1,118 @@
+// Record FIFO of 128 entries of 128 bits in two register-file macros, with a register output.
+// The read side prefetches into a two-entry queue whose head drives the output, and the
+// macros' read data, which holds between reads, serves as a third stage in front of it.
+// A read is issued only when that stage is sure to be free, so out_ready steers the queue
+// alone and never reaches the macros. Only entries written at an earlier edge are read.
+module crux_record_fifo (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         clock_enable,
+  input  logic         write_valid,
+  input  logic [127:0] write_data,
+  output logic         out_valid,
+  output logic [127:0] out_data,
+  input  logic         out_ready,
+  output logic         full,
+  output logic         empty
+);
+
+  localparam int DEPTH = 128;
+
+  logic         fifo_clk;
+  logic [6:0]   write_address;
+  logic [6:0]   read_address;
+  logic [7:0]   stored;
+  logic         read;
+  logic [127:0] read_data;
+  logic         held;
+  logic         move;
+  logic         pop;
+  logic [1:0]   queued;
+  logic [1:0]   queued_after_pop;
+  logic [127:0] queue_tail;
+
+  crux_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (clock_enable | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (fifo_clk)
+  );
+
+  // Macros
+  crux_sram_128x64 u_ram_lo (
+    .clk          (fifo_clk),
+    .read_enable  (read),
+    .read_address (read_address),
+    .read_data    (read_data[63:0]),
+    .write_enable (write_valid),
+    .write_address(write_address),
+    .write_data   (write_data[63:0])
+  );
+
+  crux_sram_128x64 u_ram_hi (
+    .clk          (fifo_clk),
+    .read_enable  (read),
+    .read_address (read_address),
+    .read_data    (read_data[127:64]),
+    .write_enable (write_valid),
+    .write_address(write_address),
+    .write_data   (write_data[127:64])
+  );
+
+  // Stored entries
+  assign full = stored == 8'(DEPTH);
+  assign read = (stored != 8'd0) & (~held | (queued != 2'd2));
+
+  always_ff @(posedge fifo_clk) begin
+    if (!rst_n) begin
+      write_address <= '0;
+      read_address <= '0;
+      stored <= '0;
+    end else begin
+      write_address <= write_address + 7'(write_valid);
+      read_address <= read_address + 7'(read);
+      stored <= stored + 8'(write_valid) - 8'(read);
+    end
+  end
+
+  // Output queue
+  assign out_valid = queued != 2'd0;
+  assign pop = out_valid & out_ready;
+  assign queued_after_pop = queued - 2'(pop);
+  assign move = held & (queued_after_pop != 2'd2);
+  assign empty = (stored == 8'd0) & ~held & ~out_valid;
+
+  always_ff @(posedge fifo_clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      queued <= '0;
+    end else begin
+      held <= read | (held & ~move);
+      queued <= queued_after_pop + 2'(move);
+    end
+  end
+
+  always_ff @(posedge fifo_clk) begin
+    if (pop && queued == 2'd2) begin
+      out_data <= queue_tail;
+    end else if (move && queued_after_pop == 2'd0) begin
+      out_data <= read_data;
+    end
+  end
+
+  always_ff @(posedge fifo_clk) begin
+    if (move && queued_after_pop == 2'd1) begin
+      queue_tail <= read_data;
+    end
+  end
+
+  // Write into a full FIFO
+  always @(posedge fifo_clk) begin
+    if (rst_n && write_valid) begin
+      assert (!full)
+      else $error("crux_record_fifo: write while full");
+    end
+  end
+
+endmodule
