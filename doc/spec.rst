@@ -167,7 +167,9 @@ For each source p the merge keeps ``W_p``, the timestamp of the last message rec
 
 Timestamps are compared by the sign of their 48-bit difference, so the comparison is exact while the records in flight span less than 2^47 cycles (about 35 hours). The five heads and bounds are compared from local registers, never from the channel buses, so the compare and the pop close in one cycle.
 
-When profiling is enabled, every valid bit is cleared and the merge waits for a message from each source. This keeps a bound from before a timestamp write from blocking or passing a record.
+The merge registers a message's timestamp at its pin and forms ``W_p`` a cycle later, because the 48-bit increment does not fit behind the channel wire. The bound then lags by one cycle, which keeps it a lower bound.
+
+When profiling is enabled, every valid bit is cleared and the merge waits for a message from each source. A message that arrives at the same edge, or is still being incremented, is ignored, since it can be a null from before a timestamp write. This keeps a bound from before the write from blocking or passing a record. Toggling ``CTRL.ENABLE`` every few cycles therefore delays records, though it never reorders them.
 
 The merge's own 24 counters form source 4. Their path from the ``shared_event`` port to the count stage has the same depth as the schedulers' path, so the enable and the timestamp reach every source's count stage in the same cycle. Their samples enter a 4-entry queue with their own null register, and a pick while that queue is full discards its sample and counts it as lost.
 
@@ -179,7 +181,31 @@ The record that leaves the merge gets its source field and is written to the sta
 Drain
 -----
 
-Clearing ``CTRL.ENABLE`` stops every count stage. Pick stages keep running until their pending samples are picked, and every source keeps sending nulls until the drain is complete, since another source's record can wait on its bound. The merge sets ``reg_drained`` when every source's latest ``idle`` is set, every merge queue and the staging FIFO are empty, and the trace output stage is empty. The top registers it, shows it as ``STATUS.DRAINED`` and returns it to every partition, which then stops its nulls and lets its record path's gate close.
+Clearing ``CTRL.ENABLE`` stops every count stage. Pick stages keep running until their pending samples are picked, and every source keeps sending nulls until the drain is complete, since another source's record can wait on its bound. The merge sets ``reg_drained`` when every source's latest ``idle`` is set, every merge queue and the staging FIFO are empty, and the trace output stage is empty. The top registers it, shows it as ``STATUS.DRAINED`` and returns it to every partition, which then stops its nulls, clears its null register and lets its record path's gate close. The partitions therefore see the drain one cycle after the merge, and the timestamp can be written only once the top's copy is set.
+
+The merge forgets every source's idle flag while profiling is on, and learns it again only from messages sent after the last enabled cycle. Keeping the flags from an earlier drain, or clearing them only at the enable, lets a short enable complete the drain at once and strand a sample that one source picked in it.
+
+Model checking
+--------------
+
+The order, credit and drain protocol is checked in Murphi by two models, which ``make model`` runs with rumur outside CI, each within five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - level
+     - what it checks
+   * - ``model/merge_messages.m``
+     - messages, with any delay of sends and credit returns
+     - credit ownership, each record leaves once, timestamp order with the tie rule across the wrap, no unexpected message, drain reachable from every state
+   * - ``model/merge_pipeline.m``
+     - the partition-to-merge pipeline, one rule per clock edge
+     - order, credit ownership, full-buffer and full-queue rules, the merge never idle for more than 4 cycles with a record ready, drain within 3 cycles of the sources going quiet, a backlogged source reaching one record per cycle after 7 cycles
+
+Both models use three sources (two partitions and the merge's own source) and a small timestamp, kept so that the wrap falls among the compared values. The message model has 2 credits, a 2-entry source buffer and at most 3 records in flight, and delivers a send in the same step. The pipeline model has a 4-entry buffer, at most 4 records in flight outside a backlog mode, and a one-register trace output. Neither carries the record payload or the lost-sample counts. The progress bounds above are the tightest that pass, found by the checker.
+
+The models found four faults in the first version of this protocol, which the design now avoids: idle flags kept from an earlier drain, idle flags cleared only at the enable, a stale null arriving at the enable edge, and a null register kept through the drain.
 
 Register bus
 ------------

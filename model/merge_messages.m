@@ -1,12 +1,18 @@
--- Crux-PMU record merge at the message level, with any channel and credit latency
+-- Crux-PMU record merge at the message level, with any send and credit return delay
 
 const
+  -- sizes
   SOURCES : 3;
   DEPTH : 2;
   CREDITS : 2;
   STAGING : 2;
+  RECORDS : 3;
+
+  -- 3-bit timestamps, exact while every compared timestamp is younger than HALF
   STAMPS : 8;
   HALF : 4;
+  DELAY : 2;
+  NOW : 0;
 
 type
   source_t : 0..SOURCES-1;
@@ -14,25 +20,17 @@ type
   depth_t : 0..DEPTH;
   credit_t : 0..CREDITS;
   staging_t : 0..STAGING;
-  held_t : 0..DEPTH+CREDITS+1;
-  kind_t : enum { SAMPLE, GAP };
-
-  message_t : record
-    kind : kind_t;
-    stamp : stamp_t;
-    idle : boolean;
-  end;
+  held_t : 0..DEPTH+CREDITS;
+  total_t : 0..SOURCES*(DEPTH+CREDITS);
 
   source_state_t : record
     pending : boolean;
-    acted : boolean;
+    picked : boolean;
     samples : array [0..DEPTH-1] of stamp_t;
     count : depth_t;
     null_valid : boolean;
     null_stamp : stamp_t;
     credit : credit_t;
-    sending : boolean;
-    channel : message_t;
   end;
 
   merge_input_t : record
@@ -45,21 +43,14 @@ type
   end;
 
 var
-  now : stamp_t;
   profiling : boolean;
   drain_done : boolean;
   source : array [source_t] of source_state_t;
   input : array [source_t] of merge_input_t;
   staging : staging_t;
-  trace_full : boolean;
-
-  -- checker state
   held : array [source_t] of held_t;
-  last_valid : boolean;
-  last_stamp : stamp_t;
-  last_source : source_t;
 
--- timestamp arithmetic
+-- timestamps
 
 function Before(a : stamp_t; b : stamp_t) : boolean;
 begin
@@ -68,12 +59,17 @@ end;
 
 function Age(stamp : stamp_t) : stamp_t;
 begin
-  return (now + STAMPS - stamp) % STAMPS;
+  return (NOW + STAMPS - stamp) % STAMPS;
 end;
 
 function Next(stamp : stamp_t) : stamp_t;
 begin
   return (stamp + 1) % STAMPS;
+end;
+
+function Previous(stamp : stamp_t) : stamp_t;
+begin
+  return (stamp + STAMPS - 1) % STAMPS;
 end;
 
 -- merge compare
@@ -111,42 +107,33 @@ begin
   return true;
 end;
 
--- records still ahead of the compare, and the window they must fit in
+function EligibleCount() : 0..SOURCES;
+var count : 0..SOURCES;
+begin
+  count := 0;
+  for q : source_t do
+    if Eligible(q) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- records ahead of the compare
 
 function Held(p : source_t) : held_t;
-var n : held_t;
 begin
-  n := source[p].count + input[p].count;
-  if source[p].sending & source[p].channel.kind = SAMPLE then
-    n := n + 1;
-  end;
-  return n;
+  return source[p].count + input[p].count;
 end;
 
-function AnyHeld() : boolean;
+function HeldTotal() : total_t;
+var total : total_t;
 begin
-  return exists p : source_t do Held(p) > 0 endexists;
-end;
-
-function OldestAge() : stamp_t;
-var oldest : stamp_t;
-begin
-  oldest := 0;
+  total := 0;
   for p : source_t do
-    if source[p].count > 0 & Age(source[p].samples[0]) > oldest then
-      oldest := Age(source[p].samples[0]);
-    end;
-    if source[p].sending & source[p].channel.kind = SAMPLE & Age(source[p].channel.stamp) > oldest then
-      oldest := Age(source[p].channel.stamp);
-    end;
-    if input[p].count > 0 & Age(input[p].entries[0]) > oldest then
-      oldest := Age(input[p].entries[0]);
-    end;
+    total := total + Held(p);
   end;
-  if last_valid & Age(last_stamp) > oldest then
-    oldest := Age(last_stamp);
-  end;
-  return oldest;
+  return total;
 end;
 
 function SourceIdle(p : source_t) : boolean;
@@ -154,57 +141,106 @@ begin
   return !profiling & !source[p].pending & source[p].count = 0;
 end;
 
+function MayPick(p : source_t) : boolean;
+begin
+  return !drain_done & !source[p].picked & (profiling | source[p].pending);
+end;
+
+-- The record leaving must come ahead of every record still held and of every
+-- record still to be picked, which will carry the current time or later.
+function Ahead(q : source_t; head : stamp_t; p : source_t; stamp : stamp_t) : boolean;
+begin
+  return Before(head, stamp) | (head = stamp & q < p);
+end;
+
+function LeavesInOrder(q : source_t) : boolean;
+var head : stamp_t;
+begin
+  head := input[q].entries[0];
+  for p : source_t do
+    for i : 0..DEPTH-1 do
+      if i < source[p].count & !Ahead(q, head, p, source[p].samples[i]) then
+        return false;
+      end;
+    end;
+    for i : 0..CREDITS-1 do
+      if (p != q | i > 0) & i < input[p].count & !Ahead(q, head, p, input[p].entries[i]) then
+        return false;
+      end;
+    end;
+    if MayPick(p) & !Ahead(q, head, p, NOW) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- window
+
+function Older(oldest : stamp_t; stamp : stamp_t) : stamp_t;
+begin
+  if Age(stamp) > oldest then
+    return Age(stamp);
+  end;
+  return oldest;
+end;
+
+-- Every timestamp that the merge compares or will compare counts. Bounds left
+-- over from a drain do not, because enabling profiling clears them.
+function OldestAge() : stamp_t;
+var oldest : stamp_t;
+begin
+  oldest := 0;
+  for p : source_t do
+    if source[p].count > 0 then
+      oldest := Older(oldest, source[p].samples[0]);
+    end;
+    if source[p].null_valid then
+      oldest := Older(oldest, source[p].null_stamp);
+    end;
+    if input[p].count > 0 then
+      oldest := Older(oldest, input[p].entries[0]);
+    end;
+    if !drain_done & input[p].bound_valid then
+      oldest := Older(oldest, Previous(input[p].bound));
+    end;
+  end;
+  return oldest;
+end;
+
 -- reset
-
-procedure ClearSource(p : source_t);
-begin
-  source[p].pending := false;
-  source[p].acted := false;
-  for i : 0..DEPTH-1 do
-    undefine source[p].samples[i];
-  end;
-  source[p].count := 0;
-  source[p].null_valid := false;
-  undefine source[p].null_stamp;
-  source[p].credit := CREDITS;
-  source[p].sending := false;
-  undefine source[p].channel;
-end;
-
-procedure ClearInput(p : source_t);
-begin
-  for i : 0..CREDITS-1 do
-    undefine input[p].entries[i];
-  end;
-  input[p].count := 0;
-  input[p].bound_valid := false;
-  undefine input[p].bound;
-  input[p].idle := false;
-  input[p].returning := 0;
-end;
 
 startstate "reset"
 begin
-  now := 0;
   profiling := false;
   drain_done := true;
   for p : source_t do
-    ClearSource(p);
-    ClearInput(p);
+    source[p].pending := false;
+    source[p].picked := false;
+    undefine source[p].samples;
+    source[p].count := 0;
+    source[p].null_valid := false;
+    undefine source[p].null_stamp;
+    source[p].credit := CREDITS;
+
+    undefine input[p].entries;
+    input[p].count := 0;
+    input[p].bound_valid := false;
+    undefine input[p].bound;
+    input[p].idle := false;
+    input[p].returning := 0;
+
     held[p] := 0;
   end;
   staging := 0;
-  trace_full := false;
-  last_valid := false;
-  undefine last_stamp;
-  undefine last_source;
 end;
 
--- profiling control and timestamp load
+-- profiling control
 
+-- Enabling invalidates every bound, which holds records up for a cycle or two, so
+-- like any other delay it needs room in the window.
 rule "profiling on"
-  !profiling
-  & forall p : source_t do !source[p].sending endforall
+  !profiling & OldestAge() < DELAY
 ==>
 begin
   profiling := true;
@@ -212,84 +248,133 @@ begin
   for p : source_t do
     input[p].bound_valid := false;
     undefine input[p].bound;
-    input[p].idle := false;
   end;
 end;
 
-rule "profiling off"
-  profiling
-==>
-begin
-  profiling := false;
-end;
-
-ruleset value : stamp_t do
-  rule "load timestamp"
-    drain_done & value != now
+ruleset pending : 0..(1 << SOURCES) - 1 do
+  rule "profiling off"
+    profiling
   ==>
   begin
-    now := value;
+    profiling := false;
+    -- An idle flag from an earlier drain would end this one early.
+    for p : source_t do
+      source[p].pending := ((pending >> p) & 1) = 1;
+      input[p].idle := false;
+    end;
+  end;
+end;
+
+ruleset shift : 1..STAMPS-1 do
+  rule "load timestamp"
+    drain_done
+  ==>
+  begin
+    for p : source_t do
+      if source[p].null_valid then
+        source[p].null_stamp := (source[p].null_stamp + shift) % STAMPS;
+      end;
+      if input[p].bound_valid then
+        input[p].bound := (input[p].bound + shift) % STAMPS;
+      end;
+    end;
   end;
 end;
 
 -- clock
 
+-- A null with nothing ahead of it goes out in the cycle that made it.
+procedure SendNull(p : source_t);
+begin
+  assert !input[p].bound_valid | !Before(source[p].null_stamp, input[p].bound)
+    "null below the bound";
+  input[p].bound_valid := true;
+  input[p].bound := Next(source[p].null_stamp);
+  input[p].idle := SourceIdle(p);
+  source[p].null_valid := false;
+  undefine source[p].null_stamp;
+end;
+
+-- The state is kept rotated so that the current time is always NOW. Only the
+-- differences between timestamps matter, and the wrap then falls between the
+-- current time and every older timestamp.
+procedure Elapse(var stamp : stamp_t);
+begin
+  stamp := Previous(stamp);
+end;
+
+-- Delays and stalls hold a record for at most DELAY cycles. Past that the clock
+-- only moves when nothing else can, and the window must still hold.
+function Busy() : boolean;
+begin
+  return staging > 0
+    | exists p : source_t do
+        (source[p].count > 0 & source[p].credit > 0)
+        | (source[p].count = 0 & source[p].null_valid)
+        | input[p].returning > 0
+        | Eligible(p)
+      endexists;
+end;
+
 rule "cycle"
-  forall p : source_t do drain_done | source[p].acted endforall
-  & (!AnyHeld() | OldestAge() + 1 < HALF)
+  OldestAge() < DELAY | !Busy()
 ==>
 begin
-  now := Next(now);
   for p : source_t do
-    source[p].acted := false;
-  end;
-  if !AnyHeld() then
-    last_valid := false;
-    undefine last_stamp;
-    undefine last_source;
+    if !drain_done & !source[p].picked then
+      source[p].null_valid := true;
+      source[p].null_stamp := NOW;
+    end;
+    source[p].picked := false;
+    if source[p].null_valid & source[p].count = 0 then
+      SendNull(p);
+    end;
+
+    for i : 0..DEPTH-1 do
+      if i < source[p].count then
+        Elapse(source[p].samples[i]);
+      end;
+    end;
+    if source[p].null_valid then
+      Elapse(source[p].null_stamp);
+    end;
+    for i : 0..CREDITS-1 do
+      if i < input[p].count then
+        Elapse(input[p].entries[i]);
+      end;
+    end;
+    if input[p].bound_valid then
+      Elapse(input[p].bound);
+    end;
   end;
 end;
 
--- sources
+-- sources and record channel
 
 ruleset p : source_t do
 
-  rule "overflow"
-    profiling & !source[p].pending
+  -- A sample that finds the buffer full is dropped and counted as lost.
+  rule "pick"
+    MayPick(p) & HeldTotal() < RECORDS
   ==>
   begin
-    source[p].pending := true;
-  end;
-
-  rule "pick sample"
-    !drain_done & !source[p].acted & source[p].pending & source[p].count < DEPTH
-  ==>
-  begin
-    source[p].samples[source[p].count] := now;
-    source[p].count := source[p].count + 1;
+    if source[p].count < DEPTH then
+      source[p].samples[source[p].count] := NOW;
+      source[p].count := source[p].count + 1;
+      held[p] := held[p] + 1;
+    end;
     source[p].pending := false;
-    source[p].acted := true;
+    source[p].picked := true;
     source[p].null_valid := false;
     undefine source[p].null_stamp;
-    held[p] := held[p] + 1;
-  end;
-
-  rule "pick null"
-    !drain_done & !source[p].acted
-  ==>
-  begin
-    source[p].null_valid := true;
-    source[p].null_stamp := now;
-    source[p].acted := true;
   end;
 
   rule "send sample"
-    !source[p].sending & source[p].count > 0 & source[p].credit > 0
+    source[p].count > 0 & source[p].credit > 0
   ==>
+  var stamp : stamp_t;
   begin
-    source[p].sending := true;
-    source[p].channel.kind := SAMPLE;
-    source[p].channel.stamp := source[p].samples[0];
+    stamp := source[p].samples[0];
     for i : 0..DEPTH-2 do
       if i + 1 < source[p].count then
         source[p].samples[i] := source[p].samples[i+1];
@@ -300,19 +385,21 @@ ruleset p : source_t do
     undefine source[p].samples[DEPTH-1];
     source[p].count := source[p].count - 1;
     source[p].credit := source[p].credit - 1;
-    source[p].channel.idle := SourceIdle(p);
+
+    assert !input[p].bound_valid | !Before(stamp, input[p].bound) "sample below the bound";
+    assert input[p].count < CREDITS "sample to a full queue";
+    input[p].entries[input[p].count] := stamp;
+    input[p].count := input[p].count + 1;
+    input[p].bound_valid := true;
+    input[p].bound := Next(stamp);
+    input[p].idle := SourceIdle(p);
   end;
 
   rule "send null"
-    !source[p].sending & source[p].count = 0 & source[p].null_valid
+    source[p].count = 0 & source[p].null_valid
   ==>
   begin
-    source[p].sending := true;
-    source[p].channel.kind := GAP;
-    source[p].channel.stamp := source[p].null_stamp;
-    source[p].channel.idle := SourceIdle(p);
-    source[p].null_valid := false;
-    undefine source[p].null_stamp;
+    SendNull(p);
   end;
 
   rule "credit return"
@@ -324,44 +411,11 @@ ruleset p : source_t do
     source[p].credit := source[p].credit + 1;
   end;
 
-end;
-
--- merge
-
-ruleset p : source_t do
-
-  rule "receive"
-    source[p].sending
-  ==>
-  var message : message_t;
-  begin
-    message := source[p].channel;
-    source[p].sending := false;
-    undefine source[p].channel;
-
-    assert !input[p].bound_valid | !Before(message.stamp, input[p].bound)
-      "message below the source bound";
-
-    if message.kind = SAMPLE then
-      assert input[p].count < CREDITS "sample to a full queue";
-      input[p].entries[input[p].count] := message.stamp;
-      input[p].count := input[p].count + 1;
-    end;
-
-    input[p].bound_valid := true;
-    input[p].bound := Next(message.stamp);
-    input[p].idle := message.idle;
-  end;
-
   rule "pop"
     Eligible(p) & staging < STAGING
   ==>
-  var head : stamp_t;
   begin
-    head := input[p].entries[0];
-    assert !last_valid | Before(last_stamp, head) | (last_stamp = head & last_source < p)
-      "records out of timestamp order";
-
+    assert LeavesInOrder(p) "records out of timestamp order";
     for i : 0..CREDITS-2 do
       if i + 1 < input[p].count then
         input[p].entries[i] := input[p].entries[i+1];
@@ -373,37 +427,27 @@ ruleset p : source_t do
     input[p].count := input[p].count - 1;
     input[p].returning := input[p].returning + 1;
     staging := staging + 1;
-
     held[p] := held[p] - 1;
-    last_valid := true;
-    last_stamp := head;
-    last_source := p;
   end;
 
 end;
 
-rule "unload staging"
-  staging > 0 & !trace_full
+-- staging FIFO and trace output, counted together
+
+rule "trace ready"
+  staging > 0
 ==>
 begin
   staging := staging - 1;
-  trace_full := true;
-end;
-
-rule "trace ready"
-  trace_full
-==>
-begin
-  trace_full := false;
 end;
 
 rule "drain done"
-  !profiling & !drain_done & staging = 0 & !trace_full
+  !profiling & !drain_done & staging = 0
   & forall p : source_t do input[p].idle & input[p].count = 0 endforall
 ==>
 begin
   drain_done := true;
-  -- A stale null sent after a timestamp load would raise the bound above the new time.
+  -- A null kept across a timestamp load would raise the bound past the new time.
   for p : source_t do
     source[p].null_valid := false;
     undefine source[p].null_stamp;
@@ -414,8 +458,7 @@ end;
 
 invariant "credit ownership"
   forall p : source_t do
-    source[p].credit + input[p].count + input[p].returning
-      + (source[p].sending & source[p].channel.kind = SAMPLE ? 1 : 0) = CREDITS
+    source[p].credit + input[p].count + input[p].returning = CREDITS
   endforall;
 
 -- data
@@ -425,41 +468,54 @@ invariant "record conservation"
 
 invariant "source order"
   forall p : source_t do
-    (source[p].count < 2 | Before(source[p].samples[0], source[p].samples[1]))
-    & (input[p].count < 2 | Before(input[p].entries[0], input[p].entries[1]))
+    (forall i : 0..DEPTH-2 do
+       i + 1 >= source[p].count | Before(source[p].samples[i], source[p].samples[i+1])
+     endforall)
+    & (forall i : 0..CREDITS-2 do
+       i + 1 >= input[p].count | Before(input[p].entries[i], input[p].entries[i+1])
+     endforall)
   endforall;
 
 invariant "one eligible head"
-  forall p : source_t do
-    forall q : source_t do
-      p = q | !(Eligible(p) & Eligible(q))
-    endforall
-  endforall;
+  EligibleCount() <= 1;
 
--- window
+-- window and drain
 
 invariant "timestamps within the window"
-  forall p : source_t do
-    (source[p].count = 0 | Age(source[p].samples[0]) < HALF)
-    & (!source[p].null_valid | Age(source[p].null_stamp) < HALF)
-    & (!source[p].sending | (drain_done & source[p].channel.kind = GAP)
-       | Age(source[p].channel.stamp) < HALF)
-    & (input[p].count = 0 | Age(input[p].entries[0]) < HALF)
-    & (drain_done | !input[p].bound_valid | Age((input[p].bound + STAMPS - 1) % STAMPS) < HALF)
-  endforall;
-
--- drain
+  OldestAge() < HALF;
 
 invariant "drained sources are empty"
   drain_done ->
     forall p : source_t do
-      !source[p].pending & source[p].count = 0 & !source[p].null_valid & input[p].count = 0
+      !source[p].pending & source[p].count = 0 & input[p].count = 0
     endforall;
 
 -- progress
 
-liveness "every record can leave"
-  !AnyHeld() & staging = 0 & !trace_full;
-
 liveness "drain can complete"
   drain_done;
+
+-- reachability of the cases above
+
+cover "merge queue full"
+  exists p : source_t do input[p].count = CREDITS endexists;
+
+cover "sample waits for a credit"
+  exists p : source_t do source[p].count > 0 & source[p].credit = 0 endexists;
+
+cover "null behind a sample"
+  exists p : source_t do source[p].null_valid & source[p].count > 0 endexists;
+
+cover "tie between heads"
+  exists p : source_t do exists q : source_t do
+    p < q & input[p].count > 0 & input[q].count > 0 & input[p].entries[0] = input[q].entries[0]
+  endexists endexists;
+
+cover "head and bound across the wrap"
+  exists p : source_t do exists q : source_t do
+    p != q & input[q].count > 0 & input[p].count = 0 & input[p].bound_valid
+    & input[q].entries[0] > input[p].bound & Before(input[q].entries[0], input[p].bound)
+  endexists endexists;
+
+cover "three sources hold records"
+  forall p : source_t do Held(p) > 0 endforall;

@@ -87,21 +87,30 @@ module crux_merge_input #(
   assign head = entries[read_pointer] & STORED;
 
   // Watermark W, the last message's timestamp plus one, and the idle flag of that message.
-  // Enabling profiling forgets W, even against a message at the same edge, which may be a null
-  // from before a timestamp load. The idle flag is forgotten while profiling is on, so that the
-  // drain waits for a message sent after the last enabled cycle.
+  // The timestamp is registered at the pin and incremented a cycle later, since the increment
+  // does not fit behind the channel's wire. W then lags the message by one cycle, which only
+  // makes it a lower bound for one cycle longer. Enabling profiling forgets W, even against a
+  // message at the same edge or one still being incremented, which may be a null from before a
+  // timestamp load. The idle flag is forgotten while profiling is on, so that the drain waits
+  // for a message sent after the last enabled cycle.
+  logic        arrived;
+  logic [47:0] arrived_time;
   logic        watermark_valid;
   logic [47:0] watermark;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
+      arrived <= 1'b0;
       watermark_valid <= 1'b0;
       idle <= 1'b1;
       credit <= 1'b0;
     end else begin
+      arrived <= (message_valid | message_null) & ~forget_bound;
       if (message_valid || message_null) begin
-        watermark_valid <= 1'b1;
         idle <= message_idle;
+      end
+      if (arrived) begin
+        watermark_valid <= 1'b1;
       end
       if (forget_bound) begin
         watermark_valid <= 1'b0;
@@ -113,17 +122,30 @@ module crux_merge_input #(
     end
   end
 
+  logic arrival_clk;
+
+  crux_clock_gate u_arrival_gate (
+    .clk        (clk),
+    .enable     ((active & (message_valid | message_null)) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrived_time <= message_data[127:80];
+  end
+
   logic watermark_clk;
 
   crux_clock_gate u_watermark_gate (
     .clk        (clk),
-    .enable     ((active & (message_valid | message_null)) | ~rst_n),
+    .enable     ((active & arrived) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (watermark_clk)
   );
 
   always_ff @(posedge watermark_clk) begin
-    watermark <= message_data[127:80] + 48'd1;
+    watermark <= arrived_time + 48'd1;
   end
 
   assign bound_known = watermark_valid || head_valid;
