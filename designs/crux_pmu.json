@@ -56,7 +56,9 @@
   "spec": "doc/spec.rst",
   "model": "tb/crux_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "crux_sched",
+    "crux_merge"
   ],
   "platform": "asap7",
   "flow": {

@@ -290,7 +290,7 @@ The pick reads the blamed warp's entry in the PC shadow and the time. Without co
 
 A picked sample is discarded and counted as lost when the source's sample buffer holds 128 records. In the final revision it is also discarded and counted as lost when the blamed warp's slot, as read at the pick, is not in the counter's ``SLOT_MASK``. Every lost sample adds one to the source's ``LOST`` register and sets the counter's lost flag. The counter's next record carries the flag, which is then cleared.
 
-Shared-unit samples carry the timestamp of their event's port cycle plus the pick delay, with PC, stall reason, warp and slot all zero.
+Shared-unit samples carry the timestamp of their event's port cycle plus the pick delay, with PC, stall reason, warp and slot all zero. The shared-unit source has no sample buffer. Its samples wait in a 4-entry queue in the merge until every other source's bound has passed them, which takes about 10 cycles, and a pick while that queue holds 4 records is discarded and counted as lost like any other.
 
 Record format
 -------------
