@@ -39,8 +39,8 @@ module crux_merge (
   output logic         reg_drained,
   input  logic [47:0]  ts_value,
   input  logic         scan_en,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [crux_pkg::MERGE_SCAN_CHAINS-1:0] scan_in,
+  output logic [crux_pkg::MERGE_SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int SOURCES = crux_pkg::SOURCES;

@@ -1,15 +1,15 @@
 package crux_pkg;
 
   // Sizes
-  localparam int COUNTERS_PER_SCHED = 16;
+  localparam int COUNTERS_PER_SCHED = 12;
   localparam int SHARED_COUNTERS = 24;
   localparam int WARPS = 16;
   localparam int SHARED_EVENTS = 32;
   localparam int TS_WIDTH = 48;
   localparam int PC_WIDTH = 48;
   localparam int RECORD_WIDTH = 128;
-  localparam int SCHED_SCAN_CHAINS = 18;
-  localparam int MERGE_SCAN_CHAINS = 20;
+  localparam int SCHED_SCAN_CHAINS = 22;
+  localparam int MERGE_SCAN_CHAINS = 22;
   localparam int TOP_SCAN_CHAINS = 8;
 
   // Record fields

@@ -76,8 +76,8 @@ module crux_pmu (
   output logic [1:0]   axi_rresp,
 
   input  logic         scan_en,
-  input  logic [99:0]  scan_in,
-  output logic [99:0]  scan_out
+  input  logic [117:0] scan_in,
+  output logic [117:0] scan_out
 );
 
   // Reset pipelines
@@ -250,8 +250,8 @@ module crux_pmu (
     .rec_data         (rec0_data),
     .rec_credit       (rec0_credit),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[17:0]),
-    .scan_out         (scan_out[17:0])
+    .scan_in          (scan_in[21:0]),
+    .scan_out         (scan_out[21:0])
   );
 
   // Counter partition 1
@@ -287,8 +287,8 @@ module crux_pmu (
     .rec_data         (rec1_data),
     .rec_credit       (rec1_credit),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[35:18]),
-    .scan_out         (scan_out[35:18])
+    .scan_in          (scan_in[43:22]),
+    .scan_out         (scan_out[43:22])
   );
 
   // Counter partition 2
@@ -324,8 +324,8 @@ module crux_pmu (
     .rec_data         (rec2_data),
     .rec_credit       (rec2_credit),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[73:56]),
-    .scan_out         (scan_out[73:56])
+    .scan_in          (scan_in[87:66]),
+    .scan_out         (scan_out[87:66])
   );
 
   // Counter partition 3
@@ -361,8 +361,8 @@ module crux_pmu (
     .rec_data         (rec3_data),
     .rec_credit       (rec3_credit),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[91:74]),
-    .scan_out         (scan_out[91:74])
+    .scan_in          (scan_in[109:88]),
+    .scan_out         (scan_out[109:88])
   );
 
   // Merge partition
@@ -402,15 +402,15 @@ module crux_pmu (
     .reg_drained (merge_drained),
     .ts_value    (ts_value),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[55:36]),
-    .scan_out    (scan_out[55:36])
+    .scan_in     (scan_in[65:44]),
+    .scan_out    (scan_out[65:44])
   );
 
   // The top's own chains (6 core, 2 AXI) are stitched in the layout
-  assign scan_out[99:92] = '0;
+  assign scan_out[117:110] = '0;
 
   // Unread inputs
   logic unused;
-  assign unused = &{1'b0, axi_awaddr[1:0], axi_araddr[1:0], axi_awprot, axi_arprot, scan_in[99:92]};
+  assign unused = &{1'b0, axi_awaddr[1:0], axi_araddr[1:0], axi_awprot, axi_arprot, scan_in[117:110]};
 
 endmodule

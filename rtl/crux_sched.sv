@@ -30,8 +30,8 @@ module crux_sched (
   output logic [127:0] rec_data,
   input  logic         rec_credit,
   input  logic         scan_en,
-  input  logic [17:0]  scan_in,
-  output logic [17:0]  scan_out
+  input  logic [crux_pkg::SCHED_SCAN_CHAINS-1:0] scan_in,
+  output logic [crux_pkg::SCHED_SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int COUNTERS     = crux_pkg::COUNTERS_PER_SCHED;
