@@ -113,6 +113,11 @@ Trace stream
 
 A record moves in every ``clk`` cycle in which both ``trace_valid`` and ``trace_ready`` are high. While ``trace_valid`` is high and ``trace_ready`` is low, ``trace_data`` holds its value. ``trace_valid`` never falls without a transfer. With every source backlogged and ``trace_ready`` held high, one record leaves in every cycle.
 
+Scan
+----
+
+``scan_en`` selects shift mode, in which both clocks run at 100 MHz and ``scan_in[117:0]`` and ``scan_out[117:0]`` are the heads and tails of 118 chains. In functional mode ``scan_en`` is held low and the scan inputs are ignored.
+
 AXI4-Lite slave
 ---------------
 

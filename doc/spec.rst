@@ -32,7 +32,60 @@ The counter and merge partitions are hardened once each, and the top places four
 
 Two revisions share every file but one. The base revision is built from ``rtl/crux_rev_base_pkg.sv`` and the final revision from ``rtl/crux_rev_final_pkg.sv``. Both declare the package ``crux_rev_pkg``, and a design's file list names one of them. No module takes a parameter from above and no ``ifdef`` is used. The final revision adds the slot-mask lookup to each counter's match, the slot field of the record, the slot check at the pick and the PC invalidation on a slot change.
 
-``COUNTERS_PER_SCHED`` in ``crux_pkg`` sets the counters of each scheduler source. It may lie between 12 and 24, and the record's 5-bit counter field, the address map and the pick are written for any value in that range.
+``COUNTERS_PER_SCHED`` in ``crux_pkg`` sets the counters of each scheduler source. It may lie between 12 and 24, and the record's 5-bit counter field, the address map and the pick are written for any value in that range. It is set to 12, the value that comes nearest the planned 117,000 placed cells (see Size).
+
+Size
+----
+
+The first synthesis at 16 counters gave 25,700 cells for the counter partition, 34,300 for the merge and 2,100 for the top's own logic. Placed, with scan flops, port buffers and repair, that came to 153,000 cells in all. The merge's 24 counters alone take 14,100 cells and its five queues and compare most of the rest, so it lies well over its planned 19,000, and the top's own logic lies well under its 10,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counters per scheduler
+     - counter partition, synthesized
+     - all levels, placed
+   * - 16
+     - 25,729
+     - 153,000
+   * - 12
+     - 20,520
+     - 132,800
+
+Twelve is the smallest accepted value and still misses the estimate by 13%. The miss is reported as it stands. The final revision adds 8% to the counter partition (27,884 cells at 16 counters) and 1% to the merge.
+
+Scan
+----
+
+Scan flops are SDFH cells swapped in after floorplanning and stitched by location after global placement, inside one level and one clock, none over 300 flops. The chain counts are set from the final revision at 24 counters with 10% margin, because the final revision must keep the base's pins. That revision synthesizes to 5,934 flops in a counter partition and the merge to 5,989, so each needs 22 chains (5,989 x 1.1 / 300 = 22.0). The top has 8 chains, 6 on the core clock and 2 on the AXI clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - top scan bits
+   * - ``u_sched0``
+     - 22
+     - 21:0
+   * - ``u_sched1``
+     - 22
+     - 43:22
+   * - ``u_merge``
+     - 22
+     - 65:44
+   * - ``u_sched2``
+     - 22
+     - 87:66
+   * - ``u_sched3``
+     - 22
+     - 109:88
+   * - top, core clock
+     - 6
+     - 115:110
+   * - top, AXI clock
+     - 2
+     - 117:116
 
 Clocks
 ------
@@ -272,8 +325,8 @@ Partition pins
      - ``ts_value[47:0]``
      - ``ts_value[47:0]``
    * - scan
-     - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
-     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``scan_en``, ``scan_in[21:0]``, ``scan_out[21:0]``
+     - ``scan_en``, ``scan_in[21:0]``, ``scan_out[21:0]``
 
 Memories
 --------
