@@ -1,0 +1,72 @@
+# Crux-PMU top, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# axi_clk is clk divided by two outside the block, rising on every other rising edge of clk. Both are
+# defined at their ports with a common zero, so every path between them is timed as synchronous.
+create_clock -name core_clk -period 888.889 [get_ports clk]
+create_clock -name axi_clk -period 1777.778 [get_ports axi_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan shift off
+# scan_en is held low in this mode, and the shift mode times the scan paths and the enable's tree.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set core [at_mean_arrival core_clk]
+set axi [at_mean_arrival axi_clk]
+
+# Scheduler buses and reset
+set_input_delay {*}$core -max 400 [get_ports {sched* rst_n}]
+set_input_delay {*}$core -min 0 [get_ports {sched* rst_n}]
+
+# Shared events
+set_input_delay {*}$core -max 445 [get_ports shared_event*]
+set_input_delay {*}$core -min 0 [get_ports shared_event*]
+
+# Trace stream
+set_output_delay {*}$core -max 356 [get_ports {trace_valid trace_data*}]
+set_output_delay {*}$core -min 0 [get_ports {trace_valid trace_data*}]
+set_input_delay {*}$core -max 356 [get_ports trace_ready]
+set_input_delay {*}$core -min 0 [get_ports trace_ready]
+
+# AXI4-Lite slave and its reset
+set axi_inputs [get_ports {axi_aw* axi_w* axi_b* axi_ar* axi_r*} -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$axi -max 620 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 620 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# Scan, a quarter of the chain's clock period
+# The top's two AXI chains take the two highest scan bits, and every other bit is on core_clk.
+set width [llength [get_ports scan_in*]]
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+set axi_scan_in {}
+set axi_scan_out {}
+for {set bit 0} {$bit < $width} {incr bit} {
+  if {$bit < $width - 2} {
+    lappend core_scan_in {*}[get_ports "scan_in\[$bit\]"]
+    lappend core_scan_out {*}[get_ports "scan_out\[$bit\]"]
+  } else {
+    lappend axi_scan_in {*}[get_ports "scan_in\[$bit\]"]
+    lappend axi_scan_out {*}[get_ports "scan_out\[$bit\]"]
+  }
+}
+set_input_delay {*}$core -max 222.222 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 222.222 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$axi -max 444.445 $axi_scan_in
+set_input_delay {*}$axi -min 0 $axi_scan_in
+set_output_delay {*}$axi -max 444.445 $axi_scan_out
+set_output_delay {*}$axi -min 0 $axi_scan_out

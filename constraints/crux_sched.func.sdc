@@ -1,0 +1,49 @@
+# Counter partition, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name core_clk -period 888.889 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan shift off
+# scan_en is held low in this mode, and the shift mode times the scan paths and the enable's tree.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its delays take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival core_clk]
+
+# Scheduler bus, from the north strip
+set_input_delay {*}$outside -max 450 [get_ports sched_*]
+set_input_delay {*}$outside -min 0 [get_ports sched_*]
+
+# Reset, register bus and timestamp, from the south strip
+set south_inputs [get_ports {rst_n reg_valid reg_write reg_addr* reg_wdata* reg_enable reg_drained ts_value*}]
+set_input_delay {*}$outside -max 450 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+set_output_delay {*}$outside -max 550 [get_ports reg_rdata*]
+set_output_delay {*}$outside -min 0 [get_ports reg_rdata*]
+
+# Record channel to the merge partition
+set_output_delay {*}$outside -max 700 [get_ports {rec_valid rec_null rec_idle rec_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {rec_valid rec_null rec_idle rec_data*}]
+set_input_delay {*}$outside -max 400 [get_ports rec_credit]
+set_input_delay {*}$outside -min 0 [get_ports rec_credit]
+
+# Scan
+set_input_delay {*}$outside -max 580 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 272 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 272 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

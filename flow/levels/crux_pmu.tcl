@@ -1,0 +1,65 @@
+# Top level: four counter partitions and the merge partition in a row, strips above and below
+
+# Synthesis
+set vt_flavours {L R SL}
+set abc_delay_ps 700
+set blackboxes {crux_sched crux_merge}
+
+# Floorplan
+# Partitions stand west to east in scheduler order with the merge in the middle, all R0. Every x is a multiple
+# of 0.432 um and the south strip a multiple of 2.16 um, so the partitions' M5 pins and the merge's M4 side pins
+# stay on the top's tracks. The south strip carries every horizontal route of the top, and the north strip holds
+# only the port buffers.
+set sched_width 56.592
+set merge_width 88.56
+set partition_height 133.11
+set channel 11.664
+set margin 2.16
+set south_strip 19.44
+set north_strip 4.05
+set die_width [expr {2 * $margin + 4 * $sched_width + $merge_width + 4 * $channel}]
+set die_height [expr {$south_strip + $partition_height + $north_strip}]
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list 0.432 0.54 [expr {$die_width - 0.432}] [expr {$die_height - 0.54}]]
+set x $margin
+set macro_places {}
+foreach partition {u_sched0 u_sched1 u_merge u_sched2 u_sched3} {
+  lappend macro_places $partition [list [list $x $south_strip] R0]
+  set x [expr {$x + ($partition eq "u_merge" ? $merge_width : $sched_width) + $channel}]
+}
+set macro_halo 0.54
+set hold_room_depth 0
+set middle [expr {$die_width / 2}]
+set align_to {u_sched0 u_sched1 u_merge u_sched2 u_sched3}
+set pin_groups [list \
+  south $middle $middle M5 {clk} \
+  south [expr {$middle + 10.8}] [expr {$middle + 10.8}] M5 {rst_n} \
+  west 1.0 [expr {$south_strip - 1.0}] M4 {axi_* scan_en scan_*} \
+  east 1.0 [expr {$south_strip - 1.0}] M4 {shared_event*}]
+
+# Power grid and routing
+# The top adds only M7, vertical, over the whole die. Its own rows reach the M7 straps through via stacks, and
+# each partition's M6 supply pins meet the straps above them. The 5.4 um pitch puts a strap over every row in
+# a channel, and the cut pitch keeps the V6 cuts 45 nm apart.
+set supply_pin_layers M7
+set straps {
+  M7 0.544 0.384 5.4 2.0
+}
+set strap_connections {M2 M7 {0.34 0.08}}
+set macro_grids {
+  partitions {crux_sched crux_merge} {} {M6 M7 {0.34 0.08}}
+}
+set top_routing_layer M7
+
+# Scan
+# The top's own chains take the scan bits that feed no partition, the two highest on axi_clk.
+set scan_chains {clk * axi_clk 2}
+set scan_chain_limit 300
+
+# Placement
+set place_density 0.50
+
+# Repair
+# The partitions count as placed area here, so the ceiling sits above their three quarters of the core.
+set setup_margin 0
+set max_utilization 95

@@ -1,0 +1,49 @@
+# Counter partition, hardened once and placed four times
+
+# Synthesis
+set vt_flavours {L R SL}
+set abc_delay_ps 700
+set blackboxes {}
+
+# Floorplan
+# The width is a multiple of 0.432 um (site and M5 pitch), so every copy at the top keeps its pins on track.
+set die_width 56.592
+set rows 489
+set core_area [list 0.432 0.54 [expr {$die_width - 0.432}] [expr {0.54 + $rows * $row_height}]]
+set die_area [list 0 0 $die_width [expr {[lindex $core_area 3] + 0.54}]]
+set macro_places {
+  *u_ram_lo* {south_west MY}
+  *u_ram_hi* {south_east R0}
+}
+set macro_halo 1.08
+set hold_room_depth 4.32
+set align_to {}
+set pin_groups [list \
+  north 1.0 [expr {$die_width - 1.0}] M5 {sched_*} \
+  north 1.0 [expr {$die_width - 1.0}] M5 {scan_in*} \
+  north 1.0 [expr {$die_width - 1.0}] M5 {scan_out*} \
+  south [expr {$die_width / 2}] [expr {$die_width / 2}] M5 {clk} \
+  south 10.8 [expr {$die_width - 10.8}] M5 {rec_* reg_* rst_n scan_en ts_value*}]
+
+# Power grid and routing
+set supply_pin_layers M6
+set straps {
+  M5 0.12 0.072 5.4 0.3
+  M6 0.288 0.096 5.4 0.513
+}
+set strap_connections {M2 M5 {} M5 M6 {}}
+set macro_grids {
+  sram fakeregfile_128x64 {M5 0.12 0.072 1.08 0.54} {M4 M5 {} M5 M6 {}}
+}
+set top_routing_layer M6
+
+# Scan
+set scan_chains {clk *}
+set scan_chain_limit 300
+
+# Placement
+set place_density 0.60
+
+# Repair
+set setup_margin 0
+set max_utilization 70

@@ -1,0 +1,5 @@
+design = "designs/crux_sched.json"
+
+[files]
+synth = "build/base/crux_sched/1_synth.v"
+odb = "build/base/crux_sched/8_repair.odb"
