@@ -163,3 +163,29 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
 clean-rev:
 	rm -rf $(BUILD)
+
+# Continuous integration: the test command that the README gives
+# The sign-off runs of the three levels and the flow of crux_sched go side by side, within 15 cores.
+SIGNOFF_CORES ?= 3
+CI_OUT := build/ci
+
+ci:
+	$(MAKE) -j 6 ci-lock $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level)) ci-crux_sched
+
+ci-lock:
+	signoff lock
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$* -j $(SIGNOFF_CORES)
+
+# The early check reads the placed counter partition, and the synthesized netlists of the levels that CI doesn't place.
+ci-early-crux_sched: $(BUILD)/crux_sched/8_repair.odb
+	signoff run signoff/crux_sched.toml --early $< --out $(CI_OUT)/crux_sched.early -j 1
+
+ci-early-crux_merge: $(BUILD)/crux_merge/1_synth.v
+	signoff run signoff/crux_merge.toml --early $< --out $(CI_OUT)/crux_merge.early -j 1
+
+ci-early-crux_pmu: $(BUILD)/crux_pmu/1_synth.v
+	signoff run signoff/crux_pmu.toml --early $< --out $(CI_OUT)/crux_pmu.early -j 1
+
+.PHONY: ci ci-lock $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level))

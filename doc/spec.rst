@@ -332,3 +332,349 @@ Memories
 --------
 
 All ten SRAMs are ``fakeregfile_128x64``, 128 words of 64 bits with one read and one write port, 8.36 x 33.6 um, pins on the left edge on M4. They stand behind ``crux_sram_128x64``. The kit's behavioural model has other ports than its LEF and Liberty, so the project has its own model, written from those two views. The Liberty view is typical only, so SRAM paths carry a 10% derate and figures that rest on it are estimates.
+
+Physical budgets
+----------------
+
+Crux-PMU is built as three hardened levels: the counter partition ``crux_sched`` (placed four times), the merge
+partition ``crux_merge`` and the top ``crux_pmu``. This section derives the numbers that the floorplan, the
+constraints and the power grid of each level are built to. Times are at the slow corner (SS, 0.63 V, 100 C) with
+the 5% derate. Figures from tool runs are from the base revision at placement, with ``COUNTERS_PER_SCHED`` at 12
+and 22 scan chains in each partition, unless a row says otherwise.
+
+Partition pin budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the partition's own registers. The clock trees are balanced
+to one insertion delay at every level, so a register at the top and a register in a partition see the same mean
+arrival. A top budget therefore carries over to a partition pin once the top's own cells and wires between the
+port and the pin are added.
+
+The top's share is built from three figures. A port buffer (``BUFx4_ASAP7_75t_R`` into 5 fF) takes 42 ps with
+the derate. A flop's clock-to-output is 55 ps. A repeated wire in the south strip costs about 1 ps per um on M4
+and M6, which is what repair gives with a buffer every 50 um or so.
+
+.. list-table:: Counter partition (ps)
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - budget
+     - derivation
+   * - ``sched_*``
+     - in
+     - 450
+     - top port budget 400, port buffer 42, 4 um of strip and the pin 8
+   * - ``rst_n``, ``reg_*`` inputs, ``ts_value``
+     - in
+     - 450
+     - top register 55, at most 340 um of strip from the register file at the west end 340, margin 55
+   * - ``reg_rdata``
+     - out
+     - 550
+     - 340 um back to the register file, the OR of five 40, setup 40, margin 130
+   * - ``rec_valid``, ``rec_null``, ``rec_idle``, ``rec_data``
+     - out
+     - 700
+     - leaves 162 ps for the output register and its buffer
+   * - ``rec_credit``
+     - in
+     - 400
+     - the merge's 162 ps to its pin and 200 ps of channel, with 38 ps for skew between partitions
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 272
+     - top budget of a quarter period 222, port buffer 42, strip 8
+   * - ``scan_en``
+     - in
+     - 580
+     - top budget 222 and up to 340 um of strip; held constant in both modes, so only the flow times it
+
+A record leaves its partition's output register and must reach the merge's input queue in the same cycle, since
+the credit loop of the Crux-PMU specification counts no register between the levels. We split the 862 ps left
+after uncertainty as 162 ps in the sending partition, 200 ps of channel, 38 ps for skew between partitions and
+462 ps in the receiving one. The longest channel runs from the middle of ``u_sched0``'s south edge along the
+south strip and up the channel to the merge's west edge, about 150 um. At the top's placement a record reaches
+the merge's pin 231 ps after the clock (175 ps in the partition, 57 ps of wire), and a credit reaches
+``u_sched0`` after 226 ps, both well inside the budget of 400 ps, so the allowance leaves room for routing
+detours and repeaters. The credit goes the other way on the same split.
+
+.. list-table:: Merge partition (ps)
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - budget
+     - derivation
+   * - ``src*_valid``, ``src*_null``, ``src*_idle``, ``src*_data``
+     - in
+     - 400
+     - a partition's 162 ps to its pin and 200 ps of channel, margin 38
+   * - ``src*_credit``
+     - out
+     - 700
+     - as ``rec_*`` of a counter partition
+   * - ``shared_event``, ``rst_n``, ``reg_*`` inputs, ``ts_value``
+     - in
+     - 450
+     - as the counter partition; the shared-event pipeline sits at the east end, at most 150 um away
+   * - ``reg_rdata``, ``reg_drained``
+     - out
+     - 550
+     - as the counter partition's ``reg_rdata``
+   * - ``trace_valid``, ``trace_data``, ``trace_ready``
+     - out, in
+     - 405
+     - top budget 356, port buffer 42, 20 um of strip under the partition 7
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - in, out
+     - 272, 580
+     - as the counter partition
+
+In the shift mode every port of every level has a quarter of the 10 ns period (2500 ps) each way. The strip's
+buffers and wires take tens of ps there, so the partitions take the top's figure unchanged.
+
+``reg_enable`` enters the count stage of both partitions without a register. Its 450 ps budget leaves 412 ps for
+the fan-out to every counter and 10 to 12 levels of logic, and it is the worst path of the counter partition at
+every run (repair closes it at 0 to -30 ps from one placement to the next). A register at each partition's edge,
+with the top sending the enable a cycle earlier, would take it out of the budget.
+
+Outlines
+~~~~~~~~
+
+Each outline is the synthesized area with scan flops, grown by what placement, clock tree and hold repair add,
+over the utilization that the level is sized for. Utilization counts placed standard cells with buffers, clock
+cells and taps, without fill or decap, over the core less the macros. The partitions share one height (489 rows
+of 0.27 um, 132.03 um of core, with 0.54 um above and below), so the width follows from the area. Widths are
+multiples of 0.432 um, which is eight sites and nine M5 tracks, so that every copy keeps its pins on the top's
+tracks.
+
+.. list-table:: Area (um2) and outline
+   :header-rows: 1
+
+   * - level
+     - cells after synthesis
+     - cell area
+     - with scan flops
+     - placed
+     - sized for
+     - free core
+     - die (um)
+   * - ``crux_sched`` base
+     - 20,520
+     - 2,777
+     - 3,049
+     - 3,108 (45.7%)
+     - 51%
+     - 6,796
+     - 56.592 x 133.11
+   * - ``crux_sched`` final
+     - 23,013
+     - 3,024
+     - 3,313
+     - about 3,378
+     - 55%
+     - 6,796
+     - same outline
+   * - ``crux_merge`` base
+     - 34,454
+     - 4,582
+     - 5,016
+     - 5,243 (47.6%)
+     - 53%
+     - 11,017
+     - 88.560 x 133.11
+   * - ``crux_merge`` final
+     - 34,807
+     - 4,606
+     - 5,043
+     - about 5,271
+     - 56%
+     - 11,017
+     - same outline
+   * - ``crux_pmu``, own cells
+     - 1,993
+     - 274
+     - 313
+     - 657
+     -
+     -
+     - 365.904 x 156.60
+
+Scan adds 0.073 um2 for each flop (``DFFHQNx1`` at 0.292 um2 against ``SDFHx1`` at 0.365 um2), and taps about 35
+um2 in a counter partition. Placement with its timing repair grew the counter partition by 1.9% over the scan
+netlist and the merge by 4.5%, where repair had more to mend. We allow 10% more for the clock tree
+(about 3%) and hold buffers (about 7%, on the figure of roughly one hold buffer for every four flops that scan
+brings at this size).
+
+The final revision binds the counter partition. Its scan netlist is 8.7% larger than the base's, so at the same
+growth it places at about 3,378 um2 and needs 3,378 x 1.10 / 0.55 = 6,755 um2 of free core, against 6,704 for the
+base at 51%. With the two SRAMs (562 um2) that is a core of 55.4 x 132.03 um, and the die is 56.592 um wide
+(131 x 0.432). The base then sits at 50.3% and the final at 54.7% after growth. The merge's base binds instead
+(5,243 x 1.10 / 0.53 = 10,882 um2 against 10,352 for the final at 56%), which gives 88.560 um, and the final
+revision sits at 52.6% there.
+
+The top's placed cells (10,068) are 536 scan flops, 1,260 port buffers, 1,569 other cells and 6,703 taps and end
+caps. Most of the last sit at the ends of the short rows in the channels and the 2.16 um margins beside the
+outer partitions.
+
+The plan's outlines (53 x 133 and 49 x 133 um) were sized for 22,000 and 19,000 cells. The counter partition now
+synthesizes to 20,520 cells at ``COUNTERS_PER_SCHED`` = 12. An earlier version of the RTL gave 25,674 at 16 and
+34,908 at 24, about 1,190 cells a counter. The merge synthesizes to 34,454. The five partitions and the top's own
+1,993 cells make 118,527 against the planned 117,000, with the merge 81% over its plan and the top's own logic
+80% under it. The top's die is 365.904 x 156.60 um against the plan's 314 x 157, and three quarters of the
+difference is the merge's width.
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chains
+     - longest chain
+   * - ``crux_sched`` base
+     - 3,731
+     - 22
+     - 170
+   * - ``crux_merge`` base
+     - 5,954
+     - 22
+     - 271
+   * - ``crux_pmu`` own
+     - 536 (431 on ``core_clk``, 105 on ``axi_clk``)
+     - 6 + 2
+     - 72
+
+The chains are stitched by location after global placement, each running out from its scan input and back to
+its scan output through one strip of the level, so every hop is to a near neighbour. The final revision's merge
+has 5,989 scan flops, 273 a chain, which keeps the limit of 300 with 9% to spare.
+
+Strips and channels
+~~~~~~~~~~~~~~~~~~~
+
+The south strip is the top's only horizontal route outside the partitions, since the partitions take M1 to M6
+and the top adds only M7, which is vertical. Its height is set by the wires that cross it between the second
+counter partition and the merge, where the most run side by side.
+
+.. list-table:: Wires across the strip between ``u_sched1`` and ``u_merge``
+   :header-rows: 1
+
+   * - group
+     - wires
+   * - record channels of ``u_sched0`` and ``u_sched1`` (valid, null, idle, 128 data, credit)
+     - 264
+   * - shared register bus (write, address, write data, enable, drained)
+     - 45
+   * - ``reg_valid`` of the merge and the two eastern partitions
+     - 3
+   * - read data of the merge and the two eastern partitions, ORed at the register file
+     - 96
+   * - timestamp west from the middle
+     - 48
+   * - resets, scan enable, clock trunk
+     - 7
+   * - total
+     - 463
+
+The horizontal layers give 20.8 tracks a um on M4 and 15.6 on M6. With a quarter kept back, as the global router
+does, that is 27 tracks a um, so the 463 wires need 17 um, and M2 is left to the strip's own cells. The strip is
+19.44 um (72 rows), a multiple of 2.16 um so that the merge's M4 side pins stay on the top's tracks. That leaves
+2.4 um and the M2 tracks for the register file, AXI slave, timestamp and shared-event pipeline that sit in it.
+
+A channel carries the record channels up to the merge's side edges and the register bus and timestamp to the
+merge's lower side pins, 264 + 127 = 391 vertical wires between ``u_sched1`` and the merge. M3, M5 and M7 give
+27.8, 20.8 and 15.6 tracks a um, 749 tracks in an 11.664 um channel, or 561 with a quarter kept back, so the
+channel is 70% full at its widest point. The plan's 12 um holds, with room for the repeaters in its rows.
+
+The north strip carries no route along it. Each scheduler and scan port stands right above its partition pin,
+so its wire runs straight down on M5 through one port buffer. 13 rows (3.51 um) hold about 1,000 port buffers at
+a quarter of the strip's area.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock enters at the middle of the south edge, and a trunk in the south strip reaches each partition's
+clock pin at the middle of its south edge. The outer partitions are about 150 um from the root and the inner ones
+about 85 um, so the inner branches are padded to the outer ones' delay.
+
+.. list-table:: Core clock budget (ps)
+   :header-rows: 1
+
+   * - part
+     - insertion
+     - skew
+   * - top trunk, root to a partition's clock pin (150 um of M5 with BUFx12 stages)
+     - 200
+     - 20 between partition pins
+   * - partition tree, clock pin to registers and SRAMs
+     - 395
+     - 60 inside a partition
+   * - top's own registers against the partitions' mean
+     -
+     - 20
+   * - total
+     - 595
+     - 100
+
+A tree of a counter partition's size (3,731 flops behind 57 clock gates, two SRAMs) in LVT with M5 wires reaches
+about 300 ps, so 395 ps leaves room to balance the SRAM clock pins with the flops. The AXI tree starts at the west
+edge beside the AXI slave and is balanced to the core tree at the registers of the bridge, with its 714 ps budget
+measured from the ``axi_clk`` port.
+
+IR drop
+~~~~~~~
+
+The drop budget is 3% of 0.63 V, 18.9 mV a rail. The top takes 2% (12.6 mV) in its M7 straps from the bumps to
+the partitions' M6 supply pins, and each partition takes 1% (6.3 mV) from its M6 pins to the cells.
+
+A partition is fed from above at every crossing of the top's M7 straps (5.4 um apart) with its own M6 straps
+(5.4 um apart), so no current crosses a partition sideways. The placed counter partition draws 9.4 mW in its
+logic at the slow corner with every net toggling at 10%, and its SRAMs are taken at 3 mW each, 15.4 mW or 24 mA
+in all. The logic's current is then 1.8 uA/um2 over the free core. Each span below is fed from both ends, so its
+drop is j r L^2 / 8 for a current j per um of length and a resistance r per um.
+
+.. list-table:: Drop in a counter partition, per rail
+   :header-rows: 1
+
+   * - part
+     - span (um)
+     - resistance (ohm/um)
+     - current (uA/um)
+     - drop (mV)
+   * - M1 and M2 rails, 0.018 um, in parallel
+     - 5.4
+     - 27.8
+     - 0.49
+     - 0.05
+   * - M2 to M5 via stack, one cut a level
+     - 
+     - 52 ohm a stack
+     - 2.6 uA a stack
+     - 0.14
+   * - M5 straps, 0.12 um
+     - 5.4
+     - 3.9
+     - 9.7
+     - 0.14
+   * - M6 straps, 0.288 um
+     - 5.4
+     - 1.3
+     - 9.7
+     - 0.05
+   * - total
+     -
+     -
+     -
+     - 0.4
+
+An SRAM draws its 4.8 mA through the eight M5 straps over it (1.08 um apart), which meet its M4 stripes every
+0.77 um and the M6 straps every 5.4 um. Each strap carries 0.6 mA over 33.6 um, 18 uA/um, for a drop of 0.25 mV,
+and the M4 to M5 vias add about 0.15 mV. A partition thus stays under 1 mV against its 6.3 mV.
+
+The top's share depends on where the bumps feed the M7 straps, which the package will decide. The whole block
+draws about 83 mW (four counter partitions at 15.4 mW, the merge at 19 mW, the top's own logic about 2 mW), 131
+mA, or 2.1 uA/um2 over the die. An M7 strap of 0.544 um (0.74 ohm/um) collects 11 uA/um from its 5.4 um, and fed
+every 50 um it drops 2.6 mV, a fifth of the top's 12.6 mV.

@@ -51,18 +51,18 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 10,222
      - 670
    * - ``place-c12``
-     - ``e593c4e``
+     - ``b34e3d9``
      - ``crux_sched``
      - placement and repair
-     - 0.0
-     - 0.0
-     - 18.4
+     - -0.0
+     - -0.0
+     - 18.2
      - not routed
      - not routed
-     - 21,336
+     - 21,331
      - 3,108
    * - ``place-c12``
-     - ``e593c4e``
+     - ``b34e3d9``
      - ``crux_merge``
      - placement and repair
      - -0.5
@@ -73,15 +73,15 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 37,409
      - 5,243
    * - ``place-c12``
-     - ``e593c4e``
+     - ``b34e3d9``
      - ``crux_pmu``
      - placement and repair
      - 86.1
      - 0
-     - 18.4
+     - 18.7
      - not routed
      - not routed
-     - 10,086
-     - 660
+     - 10,068
+     - 657
 
 Records: ``place-c16.rst`` and ``place-c12.rst``.
