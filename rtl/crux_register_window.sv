@@ -1,4 +1,4 @@
-// Register window of one source, with LOST, the counters' registers and the 48-bit helpers.
+// Register window of one source, with LOST, the counters' registers and the 48-bit staging and high-half registers.
 // An access is decoded on arrival and registered with its counter select at the window's edge.
 // In the next cycle writes reach the counters and the read word is selected, and the read data
 // register shows it in the second cycle after the access and holds zero otherwise. Lost samples

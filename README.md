@@ -29,6 +29,15 @@ What is closed: the specification, interface and review table; the Murphi models
 
 What is open: clock trees, routing, GDS and a whole sign-off run at every level; the final revision's layout; the project's own scripts for flat timing, skew, IR and idle power. The placed total misses the 117,000-cell estimate by 13%, mostly in the merge, whose 24 counters and five queues take 37,409 placed cells against 19,000 planned.
 
+Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
+
+- The counter partition's front-end gate opens while any counter has an event selected, even with profiling off, because the enable reaches the partition 3 cycles after the events it governs. The idle-power target (profiling off, event buses toggling) has not been measured and may be missed unless software clears the selects.
+- The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up (about 10 cycles), so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
+- `reg_enable` enters the count stage of both partitions without a register and is their worst path at placement.
+- The partitions' timing views are written at SS only and from before the clock tree, so the top's hold and fast-corner figures are not yet meaningful.
+- Four mutants survive the bench: `configured_any` stuck at 1 twice (a power-saving enable that changes no output), the bridge's `axi_running` stuck at 1, and the null register's hold stuck at 0 (which only delays a bound). The last two have no test that catches them yet.
+- The bench leaves untested a write to `COUNT_HI` in the cycle of a count, the reload after an `INTERVAL_HI` write, events inside the 4-cycle enable window, and the saturation of `LOST`.
+
 ## Using it
 
 Tools that the project needs: `signoff` (the sign-off command, on PATH), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
