@@ -175,8 +175,11 @@ ci:
 ci-lock:
 	signoff lock
 
-ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$* -j $(SIGNOFF_CORES)
+define ci_function
+ci-function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(1) -j $(SIGNOFF_CORES)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_function,$(level))))
 
 # The early check reads the placed counter partition, and the synthesized netlists of the levels that CI doesn't place.
 ci-early-crux_sched: $(BUILD)/crux_sched/8_repair.odb
