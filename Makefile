@@ -192,3 +192,10 @@ ci-early-crux_pmu: $(BUILD)/crux_pmu/1_synth.v
 	signoff run signoff/crux_pmu.toml --early $< --out $(CI_OUT)/crux_pmu.early -j 1
 
 .PHONY: ci ci-lock $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level))
+
+# Whole sign-off of every level on what the flow has built so far. Until the clock tree, routing and GDS stages
+# exist, the layout checks fail on the placed databases, and those failures are the next work.
+signoff: place
+	status=0; $(foreach level,$(LEVELS),signoff run signoff/$(level).toml --out build/signoff/$(level) -j $(THREADS) || status=1;) exit $$status
+
+.PHONY: signoff
