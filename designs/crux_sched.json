@@ -44,7 +44,18 @@
     "instance": "dut.u_sched0",
     "seconds": 40,
     "plusargs": [
-      "+test=registers"
+      "+test=regs",
+      "+test=events",
+      "+test=blame",
+      "+test=burst",
+      "+test=workload",
+      "+test=backpressure",
+      "+test=order",
+      "+test=wrap",
+      "+test=drain",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=axi_reset"
     ]
   },
   "spec": "doc/spec.rst",
