@@ -159,6 +159,11 @@ package crux_model_pkg;
     bit enabled;
     bit invalidate_all;
 
+    // While frozen the model keeps its PC shadow and takes register writes,
+    // but counts and picks nothing, for scenarios that the bench checks from
+    // the records alone.
+    bit frozen;
+
     // counter state, indexed [source][counter]
     logic [47:0] count [SOURCES][MAX_COUNTERS];
     logic [47:0] interval [SOURCES][MAX_COUNTERS];
@@ -195,6 +200,7 @@ package crux_model_pkg;
       revision = revision_value;
       counters = counters_value;
       slot_filter = (revision_value >= 2);
+      frozen = 1'b0;
       for (int s = 0; s < SOURCES; s++) expected[s] = new();
       for (int s = 0; s < 4; s++) begin
         active_last[s] = '0;
@@ -518,6 +524,7 @@ package crux_model_pkg;
 
     function void step(longint cycle, sched_bus_t bus [4], logic [31:0] shared);
       update_shadow(bus);
+      if (frozen) return;
       for (int s = 0; s < SOURCES; s++) pick(s, cycle, bus);
       apply_overflows();
       count_events(cycle, bus, shared);

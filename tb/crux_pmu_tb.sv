@@ -62,8 +62,6 @@ module crux_pmu_tb;
   logic [31:0] axi_rdata;
   logic [1:0] axi_rresp;
 
-  logic [99:0] scan_out;
-
   crux_pmu dut (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -129,8 +127,8 @@ module crux_pmu_tb;
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp),
     .scan_en            (1'b0),
-    .scan_in            (100'd0),
-    .scan_out           (scan_out)
+    .scan_in            ('0),
+    .scan_out           ()
   );
 
   // Clock generation. axi_clk toggles on every rising edge of clk, so its
@@ -211,6 +209,19 @@ module crux_pmu_tb;
   logic [15:0] extra_event [4] = '{default: '0};
   logic [3:0] extra_event_warp [4] = '{default: '0};
   logic [31:0] extra_shared = '0;
+
+  // Pulses on event bit PULSE_BIT of a scheduler (blaming pulse_warp) or of
+  // shared_event, in every pulse_stride-th port cycle from pulse_from to
+  // pulse_to
+  localparam int PULSE_BIT = 13;
+  longint pulse_from [SOURCES] = '{default: -1};
+  longint pulse_to [SOURCES] = '{default: -1};
+  int pulse_stride [SOURCES] = '{default: 1};
+  logic [3:0] pulse_warp [4] = '{4'd3, 4'd6, 4'd9, 4'd12};
+
+  // Random event bits 1 and 2 of every source, per mille, blaming pulse_warp
+  int traffic_rate = 0;
+  int shared_traffic_rate = 0;
 
   bit probe_on [4] = '{default: 1'b0};
   logic [3:0] probe_warp [4] = '{default: 4'd0};
@@ -308,6 +319,29 @@ module crux_pmu_tb;
   logic [1:0] sampled_rresp = '0;
   logic [31:0] sampled_rdata = '0;
 
+  // Back-to-back writes. Each write is offered as soon as the one before it
+  // has both channels accepted, so the slave takes it at the earliest edge
+  // it can. An entry is not offered before its not_before cycle.
+  localparam int SEQUENCE_MAX = 64;
+  logic [15:0] sequence_address [SEQUENCE_MAX];
+  logic [31:0] sequence_data [SEQUENCE_MAX];
+  longint sequence_not_before [SEQUENCE_MAX];
+  longint sequence_accepted [SEQUENCE_MAX];
+  longint sequence_accepted_axi [SEQUENCE_MAX];
+  longint sequence_answered [SEQUENCE_MAX];
+  int sequence_length = 0;
+  int sequence_next = 0;
+  int sequence_done = 0;
+  bit sequence_busy = 1'b0;
+  bit sequence_offering = 1'b0;
+  bit sequence_aw_taken = 1'b0;
+  bit sequence_w_taken = 1'b0;
+  longint sequence_offered_axi = 0;
+
+  // Cycle of the last STATUS read that returned DRAINED, until profiling is
+  // enabled again or the core is reset
+  longint drained_mark = -1;
+
   function automatic string axi_history();
     return $sformatf("axi_clk cycle %0d: last transfer started %0d, aw %0d, w %0d, ar %0d, b %0d, r %0d, dropped %0d; AXI reset %0d to %0d",
                      axi_cycle, result_start_axi, result_aw_axi, result_w_axi, result_ar_axi, result_b_axi, result_r_axi,
@@ -340,7 +374,8 @@ module crux_pmu_tb;
       fail("AXI ready high while the core domain is in reset");
     if (axi_reset_sampled || !axi_rst_n) return;
 
-    if (axi_bvalid && !(master_busy && b_left && !aw_left && !w_left))
+    if (axi_bvalid && !(master_busy && b_left && !aw_left && !w_left) &&
+        !(sequence_busy && sequence_done < sequence_next))
       fail({"bvalid without a write waiting for its response, ", axi_history()});
     if (axi_rvalid && !(master_busy && r_left && !ar_left))
       fail({"rvalid without a read waiting for its response, ", axi_history()});
@@ -358,6 +393,14 @@ module crux_pmu_tb;
     end
 
     // handshakes at the edge just passed
+    if (sequence_busy) begin
+      sequence_handshakes();
+      hs_aw = 1'b0;
+      hs_w = 1'b0;
+      hs_ar = 1'b0;
+      hs_b = 1'b0;
+      hs_r = 1'b0;
+    end
     if (hs_aw) begin
       axi_awvalid = 1'b0;
       aw_left = 1'b0;
@@ -442,8 +485,9 @@ module crux_pmu_tb;
     end
 
     // new request
-    if (!master_busy && request_id != taken_id && axi_rst_n && axi_rst_n_last) begin
+    if (!master_busy && !sequence_busy && request_id != taken_id && axi_rst_n && axi_rst_n_last) begin
       taken_id = request_id;
+      if (request_write && {request_waddr[15:2], 2'b00} == ADDR_CTRL && request_wdata[0]) drained_mark = -1;
       master_busy = 1'b1;
       aw_left = request_write;
       w_left = request_write;
@@ -514,7 +558,67 @@ module crux_pmu_tb;
       master_busy = 1'b0;
       done_id = taken_id;
     end
+    sequence_offer();
     axi_rst_n_last = axi_rst_n;
+  endfunction
+
+  function automatic void sequence_handshakes();
+    int entry;
+    if (hs_aw) begin
+      axi_awvalid = 1'b0;
+      sequence_aw_taken = 1'b1;
+    end
+    if (hs_w) begin
+      axi_wvalid = 1'b0;
+      sequence_w_taken = 1'b1;
+    end
+    if (sequence_offering && sequence_aw_taken && sequence_w_taken) begin
+      sequence_accepted[sequence_next] = cycle;
+      sequence_accepted_axi[sequence_next] = axi_cycle;
+      sequence_offering = 1'b0;
+      sequence_next++;
+    end
+    if (hs_b) begin
+      entry = sequence_done;
+      if (entry >= sequence_next) begin
+        fail({"write response before the write was accepted, ", axi_history()});
+      end else begin
+        if (sampled_bresp !== 2'b00)
+          fail($sformatf("write %04h of a sequence answered %b", sequence_address[entry], sampled_bresp));
+        if (model != null) void'(model.write(sequence_address[entry], sequence_data[entry], 4'hF));
+        sequence_answered[entry] = cycle;
+        sequence_done++;
+      end
+    end
+    if (hs_ar || hs_r) fail("read handshake during a write sequence");
+  endfunction
+
+  function automatic void sequence_offer();
+    if (!sequence_busy) return;
+    if (!axi_rst_n) begin
+      fail("bench: AXI reset during a write sequence");
+      sequence_busy = 1'b0;
+      return;
+    end
+    if (!sequence_offering && sequence_next < sequence_length && cycle >= sequence_not_before[sequence_next]) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = sequence_address[sequence_next];
+      axi_awprot = '0;
+      axi_wvalid = 1'b1;
+      axi_wdata = sequence_data[sequence_next];
+      axi_wstrb = 4'hF;
+      sequence_offering = 1'b1;
+      sequence_aw_taken = 1'b0;
+      sequence_w_taken = 1'b0;
+      sequence_offered_axi = axi_cycle;
+      if (sequence_address[sequence_next] == ADDR_CTRL && sequence_data[sequence_next][0]) drained_mark = -1;
+    end
+    if (monitor_on && sequence_offering && axi_cycle - sequence_offered_axi > 64)
+      fail("AXI write of a sequence not accepted within 64 axi_clk cycles");
+    if (monitor_on && sequence_done < sequence_next && axi_cycle - sequence_accepted_axi[sequence_done] >= 16)
+      fail($sformatf("no AXI response within 16 axi_clk cycles of the last handshake (address %04h)",
+                     sequence_address[sequence_done]));
+    if (sequence_done == sequence_length) sequence_busy = 1'b0;
   endfunction
 
   //--------------------------------------------------------------------
@@ -532,6 +636,7 @@ module crux_pmu_tb;
       core_reset_left = core_reset_length;
       core_fall_cycle = cycle;
       core_resets++;
+      drained_mark = -1;
       if (master_busy) result_core_reset = 1'b1;
     end
     if (!rst_n && master_busy) result_core_reset = 1'b1;
@@ -607,6 +712,11 @@ module crux_pmu_tb;
     return value;
   endfunction
 
+  function automatic bit pulse_now(int source);
+    return cycle >= pulse_from[source] && cycle <= pulse_to[source] &&
+           (cycle - pulse_from[source]) % pulse_stride[source] == 0;
+  endfunction
+
   // Quiet holds the slots and PCs and drops everything that can count, so
   // a change of CTRL.ENABLE lands where no event is at the ports.
   function automatic void drive_ports();
@@ -630,17 +740,38 @@ module crux_pmu_tb;
           value.event_bits = value.event_bits | extra_event[s];
           value.event_warp = extra_event_warp[s];
         end
+        if (traffic_rate > 0) begin
+          value.event_bits[1] = $urandom_range(999) < traffic_rate;
+          value.event_bits[2] = $urandom_range(999) < traffic_rate;
+          value.event_warp = pulse_warp[s];
+        end
+        if (pulse_now(s)) begin
+          value.event_bits[PULSE_BIT] = 1'b1;
+          value.event_warp = pulse_warp[s];
+        end
       end
       bus[s] = value;
     end
     if (quiet) shared_event = '0;
-    else shared_event = ((shared_mode == MODE_RANDOM) ? random_shared() : direct_shared) | extra_shared;
+    else begin
+      shared_event = ((shared_mode == MODE_RANDOM) ? random_shared() : direct_shared) | extra_shared;
+      if (shared_traffic_rate > 0) begin
+        shared_event[1] = $urandom_range(999) < shared_traffic_rate;
+        shared_event[2] = $urandom_range(999) < shared_traffic_rate;
+      end
+      if (pulse_now(SHARED_SOURCE)) shared_event[PULSE_BIT] = 1'b1;
+    end
   endfunction
 
   //--------------------------------------------------------------------
   // Trace monitor and record checks
 
   bit loss_allowed = 1'b0;
+
+  // Records of scenarios checked without the model, with their arrival cycles
+  bit observing = 1'b0;
+  logic [127:0] observed_record [$];
+  longint observed_cycle [$];
   bit offset_known = 1'b0;
   logic [47:0] ts_offset = '0;
   bit prior_valid = 1'b0;
@@ -814,6 +945,18 @@ module crux_pmu_tb;
         lose_sample(model.expected[s].pop());
   endfunction
 
+  function automatic void check_order(logic [127:0] record);
+    logic [47:0] ts;
+    ts = record[127:80];
+    if (prior_valid && prior_ts[47] && !ts[47]) wrap_seen = 1'b1;
+    if (prior_valid && !(ts_before(prior_ts, ts) || (prior_ts == ts && prior_source < record[18:16])))
+      fail($sformatf("record order: ts %012h source %0d after ts %012h source %0d",
+                     ts, record[18:16], prior_ts, prior_source));
+    prior_valid = 1'b1;
+    prior_ts = ts;
+    prior_source = record[18:16];
+  endfunction
+
   function automatic void check_record(logic [127:0] record);
     sample_t sample;
     logic [127:0] wanted;
@@ -830,6 +973,14 @@ module crux_pmu_tb;
       source_records[source]++;
     end
     if (record[6:0] != 7'd0) fail("reserved record bits set");
+    if (drained_mark >= 0 && cycle > drained_mark)
+      fail($sformatf("record after STATUS.DRAINED was read set at cycle %0d: %s", drained_mark, record_text(record)));
+    if (observing) begin
+      check_order(record);
+      observed_record.push_back(record);
+      observed_cycle.push_back(cycle);
+      return;
+    end
     if (record[13]) lost_records++;
     if (source < 4) begin
       if (record[79:32] == '0) zero_pc_records[source]++;
@@ -846,13 +997,7 @@ module crux_pmu_tb;
       return;
     end
 
-    if (prior_valid && prior_ts[47] && !ts[47]) wrap_seen = 1'b1;
-    if (prior_valid && !(ts_before(prior_ts, ts) || (prior_ts == ts && prior_source < record[18:16])))
-      fail($sformatf("record order: ts %012h source %0d after ts %012h source %0d",
-                     ts, source, prior_ts, prior_source));
-    prior_valid = 1'b1;
-    prior_ts = ts;
-    prior_source = record[18:16];
+    check_order(record);
 
     if (!loss_allowed) begin
       int best = -1;
@@ -1044,6 +1189,7 @@ module crux_pmu_tb;
     logic [31:0] data;
     reg_read(ADDR_STATUS, data);
     drained = data[0];
+    if (drained) drained_mark = result_r;
     if (data[31:1] != '0) fail($sformatf("STATUS reserved bits %08h", data));
     if (drained && model.enabled) fail("STATUS.DRAINED set while profiling is enabled");
     if (drained && !loss_allowed && (scheduler_outstanding() > 0 || model.any_pending()))
@@ -1239,6 +1385,635 @@ module crux_pmu_tb;
     for (int n = 0; n < 4; n++) configure(4, n * 6 + 1, 6'h20 + 6'($urandom_range(31)), 24 + $urandom_range(16));
     shared_mode = MODE_RANDOM;
     shared_rate = 30;
+  endtask
+
+  //--------------------------------------------------------------------
+  // Scenarios checked from the records alone. Their writes take effect at
+  // cycles that the bench can only bound, so the model is frozen and each
+  // counter of interest is paired with a reference counter on the same
+  // event. The enable reaches every count stage in the same cycle, so the
+  // reference tells how many events were counted.
+
+  function automatic void sequence_clear();
+    sequence_length = 0;
+  endfunction
+
+  function automatic void sequence_add(logic [15:0] address, logic [31:0] data, longint not_before = 0);
+    sequence_address[sequence_length] = address;
+    sequence_data[sequence_length] = data;
+    sequence_not_before[sequence_length] = not_before;
+    sequence_accepted[sequence_length] = -1;
+    sequence_answered[sequence_length] = -1;
+    sequence_length++;
+  endfunction
+
+  task automatic sequence_launch();
+    while (master_busy) @(posedge clk);
+    sequence_next = 0;
+    sequence_done = 0;
+    sequence_offering = 1'b0;
+    sequence_busy = 1'b1;
+  endtask
+
+  task automatic sequence_wait_accept(int entry);
+    while (sequence_busy && sequence_accepted[entry] < 0) @(posedge clk);
+  endtask
+
+  task automatic sequence_finish();
+    while (sequence_busy) @(posedge clk);
+  endtask
+
+  task automatic sequence_run();
+    sequence_launch();
+    sequence_finish();
+  endtask
+
+  task automatic observe_begin();
+    bit drained;
+    read_status(drained);
+    if (!drained) fail("bench: observing starts before the drain");
+    if (model.outstanding() != 0 || model.any_pending()) fail("bench: model not idle when observing starts");
+    model.frozen = 1'b1;
+    observing = 1'b1;
+    observed_record.delete();
+    observed_cycle.delete();
+  endtask
+
+  task automatic read_count(int source, int counter, output logic [47:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(counter_address(source, counter, FIELD_COUNT_LO), low);
+    reg_read(counter_address(source, counter, FIELD_COUNT_HI), high);
+    value = {high[15:0], low};
+  endtask
+
+  task automatic read_count_low(int source, int counter, output logic [31:0] value);
+    reg_read(counter_address(source, counter, FIELD_COUNT_LO), value);
+  endtask
+
+  task automatic poll_drained(longint deadline, string what);
+    bit drained;
+    drained = 1'b0;
+    while (!drained && cycle <= deadline) read_status(drained);
+    if (!drained) fail($sformatf("STATUS.DRAINED not set by cycle %0d, %s", deadline, what));
+  endtask
+
+  task automatic check_no_loss(string what);
+    logic [31:0] data;
+    for (int s = 0; s < SOURCES; s++) begin
+      reg_read(lost_address(s), data);
+      if (data != 0) fail($sformatf("LOST of source %0d is %0d %s", s, data, what));
+    end
+  endtask
+
+  // Record of a counter on a pulse or traffic event, blaming pulse_warp,
+  // whose PC is invalid since it never issues
+  function automatic logic [127:0] pulse_record(int source, int counter, logic [5:0] code, logic [47:0] ts);
+    sample_t sample;
+    logic [3:0] warp;
+    sample = '0;
+    sample.counter = 5'(counter);
+    sample.source = 3'(source);
+    sample.event_code = code;
+    if (source < 4) begin
+      warp = pulse_warp[source];
+      sample.warp = warp;
+      sample.stall = bus[source].warp_stall[4*warp +: 4];
+      if (final_revision) sample.slot = bus[source].warp_ctx[2*warp +: 2];
+    end
+    return record_bits(sample, ts);
+  endfunction
+
+  function automatic void pulse_once(int source, longint at);
+    pulse_from[source] = at;
+    pulse_to[source] = at;
+    pulse_stride[source] = 1;
+  endfunction
+
+  function automatic void single_warps();
+    for (int s = 0; s < 4; s++) begin
+      direct[s].warp_active = 16'(1) << pulse_warp[s];
+      direct[s].warp_stall[4*pulse_warp[s] +: 4] = 4'(s + 2);
+    end
+  endfunction
+
+  // Counter 0 of every source counts the pulses without overflowing, and
+  // the last counter overflows on each
+  task automatic configure_pulses();
+    all_direct();
+    clear_selects();
+    single_warps();
+    for (int s = 0; s < SOURCES; s++) begin
+      reg_write(lost_address(s), 32'd0);
+      configure(s, 0, 6'h20 + 6'(PULSE_BIT), 64'h1_0000_0000);
+      configure(s, counters_of(s) - 1, 6'h20 + 6'(PULSE_BIT), 1);
+    end
+    tick(4);
+  endtask
+
+  // Short enables after a drain. The sample of a pulse counted in the
+  // enable must leave once, with its own timestamp, before STATUS.DRAINED
+  // is set. The first trials enable, pulse once and offer the clear from 6
+  // cycles before the pulse to 5 after it. The others enable and clear on
+  // consecutive writes and sweep the pulse across both. Every third trial
+  // holds trace_ready low for the first two STATUS reads, so that an early
+  // DRAINED finds the record still waiting.
+  task automatic short_enables();
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    logic [127:0] wanted;
+    longint pulse;
+    longint clear_accept;
+    bit paired;
+    bit hold;
+    bit drained;
+    int reads;
+    int step;
+    int source;
+    int first;
+    int counted;
+    int recorded;
+    int at_drain;
+    int paired_counted;
+    int counted_after_clear;
+    int latest_counted;
+    int earliest_missed;
+    int window_first;
+    int window_last;
+    paired_counted = 0;
+    counted_after_clear = 0;
+    latest_counted = -1000;
+    earliest_missed = 1000;
+    window_first = 1000;
+    window_last = -1000;
+    if (!offset_known) fail("bench: timestamp offset unknown before the short enables");
+    configure_pulses();
+    observe_begin();
+
+    for (int trial = 0; trial < 60; trial++) begin
+      paired = trial >= 24;
+      step = paired ? (trial - 24) % 18 : trial % 12;
+      source = trial % SOURCES;
+      hold = (trial % 3 == 2);
+      ready_mode = hold ? READY_LOW : READY_HIGH;
+      read_count_low(source, 0, start_count);
+      first = observed_record.size();
+
+      sequence_clear();
+      sequence_add(ADDR_CTRL, 32'd1);
+      if (paired) begin
+        sequence_add(ADDR_CTRL, 32'd0);
+        sequence_launch();
+        sequence_wait_accept(0);
+        pulse = cycle + 1 + step;
+        pulse_once(source, pulse);
+        sequence_finish();
+        clear_accept = sequence_accepted[1];
+      end else begin
+        sequence_run();
+        pulse = cycle + 10;
+        pulse_once(source, pulse);
+        sequence_clear();
+        sequence_add(ADDR_CTRL, 32'd0, pulse - 6 + step);
+        sequence_run();
+        clear_accept = sequence_accepted[0];
+      end
+      while (cycle <= pulse) tick();
+
+      // wait for the drain
+      drained = 1'b0;
+      reads = 0;
+      while (!drained && cycle <= clear_accept + 1040) begin
+        if (reads == 2) ready_mode = READY_HIGH;
+        read_status(drained);
+        reads++;
+      end
+      ready_mode = READY_HIGH;
+      if (!drained) fail($sformatf("STATUS.DRAINED not set within 1,000 cycles of a clear accepted at cycle %0d", clear_accept));
+      at_drain = observed_record.size() - first;
+      read_count_low(source, 0, end_count);
+      counted = int'(end_count - start_count);
+      recorded = observed_record.size() - first;
+      if (counted > 1)
+        fail($sformatf("short enable: one pulse of source %0d counted %0d times", source, counted));
+      else if (recorded != counted)
+        fail($sformatf("short enable: pulse of source %0d at cycle %0d counted %0d times and recorded %0d times",
+                       source, pulse, counted, recorded));
+      else if (at_drain != counted)
+        fail($sformatf("STATUS.DRAINED set before the sample of source %0d from cycle %0d left", source, pulse));
+      else if (counted == 1) begin
+        wanted = pulse_record(source, counters_of(source) - 1, 6'h20 + 6'(PULSE_BIT), ts_offset + 48'(pulse));
+        if (observed_record[first] !== wanted)
+          fail($sformatf("short enable record mismatch\n    seen     %s\n    expected %s",
+                         record_text(observed_record[first]), record_text(wanted)));
+      end
+
+      if (counted == 1 && paired) begin
+        paired_counted++;
+        if (pulse - sequence_accepted[0] < window_first) window_first = int'(pulse - sequence_accepted[0]);
+        if (pulse - sequence_accepted[0] > window_last) window_last = int'(pulse - sequence_accepted[0]);
+      end
+      if (!paired && counted == 1) begin
+        if (pulse >= clear_accept) counted_after_clear++;
+        if (pulse - clear_accept > latest_counted) latest_counted = int'(pulse - clear_accept);
+      end
+      if (!paired && counted == 0 && pulse - clear_accept < earliest_missed) earliest_missed = int'(pulse - clear_accept);
+    end
+
+    ready_mode = READY_HIGH;
+    $display("short enables: pulses up to %0d cycles after the clear was accepted were counted, none from %0d on",
+             latest_counted, earliest_missed);
+    $display("consecutive enable and clear: %0d of 36 pulses counted, %0d to %0d cycles after the enable was accepted",
+             paired_counted, window_first, window_last);
+    if (paired_counted == 0) fail("bench: no pulse counted between consecutive enable and clear writes");
+    if (counted_after_clear == 0) fail("bench: no pulse counted after its clear was accepted");
+    check_no_loss("after the short enables");
+  endtask
+
+  // TIME loaded to a lower or wrapped value while drained, and profiling
+  // enabled on the next write. The schedulers pulse in every cycle of a
+  // window that holds the first enabled cycle, and the shared unit in every
+  // third, so that its records reach the merge ahead of the schedulers'
+  // records of the same or earlier cycles. The records must follow the new
+  // time base in order, and none may wait on a bound from before the load.
+  task automatic time_loads(int trials, int idle_cycles);
+    localparam int WINDOW = 8;
+    logic [47:0] values [6];
+    logic [47:0] value;
+    logic [31:0] start_count [SOURCES];
+    logic [31:0] end_count [SOURCES];
+    int pulses [SOURCES];
+    int counted [SOURCES];
+    int taken [SOURCES];
+    longint enable_accept;
+    longint load_first;
+    longint load_last;
+    longint pulse;
+    longint at;
+    logic [47:0] offset;
+    logic [127:0] record;
+    logic [127:0] wanted;
+    bit offset_seen;
+    int source;
+    int first;
+    int total;
+    int latency;
+    int latency_max;
+    int edges;
+    values = '{48'h0000_0000_0100, 48'hFFFF_FFFF_FF80, 48'h0000_0000_0010,
+               48'h7FFF_FFFF_0000, 48'h0000_0000_4000, 48'h8000_0000_0200};
+    latency_max = 0;
+    edges = 0;
+    configure_pulses();
+    ready_mode = READY_HIGH;
+    observe_begin();
+
+    for (int trial = 0; trial < trials; trial++) begin
+      value = values[trial % 6];
+      if (idle_cycles > 0) tick(idle_cycles);
+      for (int s = 0; s < SOURCES; s++) read_count_low(s, 0, start_count[s]);
+      first = observed_record.size();
+      prior_valid = 1'b0;
+
+      sequence_clear();
+      sequence_add(ADDR_TIME_LO, value[31:0]);
+      sequence_add(ADDR_TIME_HI, {16'd0, value[47:32]});
+      sequence_add(ADDR_CTRL, 32'd1);
+      sequence_launch();
+      sequence_wait_accept(2);
+      for (int s = 0; s < SOURCES; s++) begin
+        pulse_from[s] = cycle + 1 + ((s == SHARED_SOURCE) ? trial % 3 : 0);
+        pulse_to[s] = cycle + WINDOW;
+        pulse_stride[s] = (s == SHARED_SOURCE) ? 3 : 1;
+        pulses[s] = int'(pulse_to[s] - pulse_from[s]) / pulse_stride[s] + 1;
+      end
+      sequence_finish();
+      enable_accept = sequence_accepted[2];
+      load_first = sequence_accepted[1] - 2;
+      load_last = sequence_answered[1] + 16;
+      while (cycle <= pulse_to[0]) tick();
+      tick(20);
+      sequence_clear();
+      sequence_add(ADDR_CTRL, 32'd0);
+      sequence_run();
+      poll_drained(sequence_accepted[0] + 1040, "after a TIME load");
+
+      // the counted pulses are the last ones of each window
+      total = 0;
+      for (int s = 0; s < SOURCES; s++) begin
+        read_count_low(s, 0, end_count[s]);
+        counted[s] = int'(end_count[s] - start_count[s]);
+        taken[s] = 0;
+        if (counted[s] > pulses[s])
+          fail($sformatf("TIME load: %0d pulses of source %0d counted %0d times", pulses[s], s, counted[s]));
+        total += counted[s];
+      end
+      if (observed_record.size() - first != total)
+        fail($sformatf("TIME load to %012h: %0d pulses counted and %0d recorded", value, total, observed_record.size() - first));
+      if (counted[0] > 0 && counted[0] < pulses[0]) edges++;
+
+      offset_seen = 1'b0;
+      for (int i = first; i < observed_record.size(); i++) begin
+        record = observed_record[i];
+        source = int'(record[18:16]);
+        if (source >= SOURCES || taken[source] >= counted[source]) begin
+          fail({"record after a TIME load that no counted pulse explains: ", record_text(record)});
+          continue;
+        end
+        pulse = pulse_from[source] + pulse_stride[source] * (pulses[source] - counted[source] + taken[source]);
+        taken[source]++;
+        if (!offset_seen) offset = record[127:80] - 48'(pulse);
+        offset_seen = 1'b1;
+        wanted = pulse_record(source, counters_of(source) - 1, 6'h20 + 6'(PULSE_BIT), offset + 48'(pulse));
+        if (record !== wanted)
+          fail($sformatf("record after a TIME load to %012h\n    seen     %s\n    expected %s",
+                         value, record_text(record), record_text(wanted)));
+        latency = int'(observed_cycle[i] - pulse);
+        if (latency > latency_max) latency_max = latency;
+        if (latency > 64)
+          fail($sformatf("record of source %0d left %0d cycles after its pulse, after a TIME load to %012h",
+                         source, latency, value));
+      end
+      for (int s = 0; s < SOURCES; s++) begin
+        pulse_from[s] = -1;
+        pulse_to[s] = -1;
+      end
+      if (offset_seen) begin
+        at = ts_difference(value, offset);
+        if (at < load_first || at > load_last)
+          fail($sformatf("TIME write: value %012h belongs to port cycle %0d, expected %0d to %0d",
+                         value, at, load_first, load_last));
+        ts_offset = offset;
+        offset_known = 1'b1;
+      end
+    end
+
+    $display("TIME loads: the enable edge fell inside the pulse window in %0d of %0d trials, longest wait %0d cycles",
+             edges, trials, latency_max);
+    if (edges == 0) fail("bench: the enable edge never fell inside the pulse window");
+    check_no_loss("after the TIME loads");
+  endtask
+
+  // CTRL.ENABLE toggled on back-to-back writes under traffic. Every
+  // overflow must give exactly one record or one LOST count, with the
+  // records in order and stamped inside the toggling.
+  task automatic rapid_toggles();
+    localparam int TOGGLES = 40;
+    localparam logic [47:0] REFERENCE_PERIOD = 48'h1_0000_0000;
+    int watched [SOURCES][3];
+    int reference [SOURCES][3];
+    int period [SOURCES][3];
+    int pairs [SOURCES];
+    logic [5:0] code [SOURCES][3];
+    logic [31:0] start_count [SOURCES][3];
+    logic [31:0] end_count [SOURCES][3];
+    logic [47:0] final_count;
+    logic [31:0] lost;
+    logic [127:0] record;
+    logic [127:0] wanted;
+    longint records [SOURCES][3];
+    longint events;
+    longint expected;
+    longint missing;
+    longint first_accept;
+    longint last_answer;
+    longint at;
+    int source;
+    int counter;
+    int matched;
+    if (!offset_known) fail("bench: timestamp offset unknown before the rapid toggles");
+    all_direct();
+    clear_selects();
+    single_warps();
+    for (int s = 0; s < SOURCES; s++) begin
+      pairs[s] = (s < 4) ? 3 : 2;
+      watched[s][0] = 1;
+      watched[s][1] = 3;
+      watched[s][2] = counters_of(s) - 1;
+      reference[s][0] = 0;
+      reference[s][1] = 2;
+      reference[s][2] = 2;
+      code[s][0] = 6'h21;
+      code[s][1] = 6'h22;
+      code[s][2] = 6'h22;
+      period[s][0] = (s < 4) ? 3 : 8;
+      period[s][1] = (s < 4) ? 4 : 9;
+      period[s][2] = 7;
+      reg_write(lost_address(s), 32'd0);
+      configure(s, 0, 6'h21, REFERENCE_PERIOD);
+      configure(s, 2, 6'h22, REFERENCE_PERIOD);
+      for (int j = 0; j < pairs[s]; j++) configure(s, watched[s][j], code[s][j], period[s][j]);
+    end
+    for (int s = 0; s < SOURCES; s++)
+      for (int j = 0; j < pairs[s]; j++) begin
+        read_count_low(s, reference[s][j], start_count[s][j]);
+        records[s][j] = 0;
+      end
+    observe_begin();
+
+    traffic_rate = 300;
+    shared_traffic_rate = 150;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    tick(10);
+    sequence_clear();
+    for (int i = 0; i < TOGGLES; i++) sequence_add(ADDR_CTRL, 32'(~i & 1));
+    sequence_run();
+    first_accept = sequence_accepted[0];
+    last_answer = sequence_answered[TOGGLES - 1];
+    tick(8);
+    traffic_rate = 0;
+    shared_traffic_rate = 0;
+    ready_mode = READY_HIGH;
+    poll_drained(sequence_accepted[TOGGLES - 1] + 1040, "after the last of the rapid toggles");
+
+    for (int i = 0; i < observed_record.size(); i++) begin
+      record = observed_record[i];
+      source = int'(record[18:16]);
+      counter = int'(record[23:19]);
+      matched = -1;
+      if (source < SOURCES)
+        for (int j = 0; j < pairs[source]; j++) if (watched[source][j] == counter) matched = j;
+      if (matched < 0) begin
+        fail({"record of a counter not in use: ", record_text(record)});
+        continue;
+      end
+      records[source][matched]++;
+      wanted = pulse_record(source, counter, code[source][matched], record[127:80]);
+      if (source == SHARED_SOURCE) wanted[REC_LOST_BIT] = record[REC_LOST_BIT];
+      if (record !== wanted)
+        fail($sformatf("record under rapid toggling\n    seen     %s\n    expected %s", record_text(record), record_text(wanted)));
+      at = ts_difference(record[127:80], ts_offset);
+      if (at < first_accept - 4 || at > last_answer + 4)
+        fail($sformatf("record stamped with cycle %0d, outside the toggling from %0d to %0d: %s",
+                       at, first_accept, last_answer, record_text(record)));
+    end
+
+    for (int s = 0; s < SOURCES; s++) begin
+      missing = 0;
+      for (int j = 0; j < pairs[s]; j++) begin
+        read_count_low(s, reference[s][j], end_count[s][j]);
+        read_count(s, watched[s][j], final_count);
+        events = longint'(end_count[s][j] - start_count[s][j]);
+        expected = events / period[s][j];
+        if (events == 0) fail($sformatf("bench: no event of source %0d counted under rapid toggling", s));
+        if (final_count != 48'(-period[s][j]) + 48'(events % period[s][j]))
+          fail($sformatf("counter %0d of source %0d ends at %012h after %0d events, its reference counted otherwise",
+                         watched[s][j], s, final_count, events));
+        if (records[s][j] > expected)
+          fail($sformatf("counter %0d of source %0d: %0d records for %0d overflows", watched[s][j], s, records[s][j], expected));
+        missing += expected - records[s][j];
+      end
+      reg_read(lost_address(s), lost);
+      if (missing != longint'(lost))
+        fail($sformatf("source %0d under rapid toggling: %0d overflows without a record, LOST is %0d", s, missing, lost));
+      $display("rapid toggles: source %0d, records %0d %0d %0d, LOST %0d", s, records[s][0], records[s][1],
+               records[s][2], lost);
+    end
+    $display("rapid toggles: %0d writes to CTRL, one accepted every %0.1f cycles", TOGGLES,
+             real'(sequence_accepted[TOGGLES - 1] - first_accept) / real'(TOGGLES - 1));
+  endtask
+
+  // COUNT_HI and INTERVAL_HI written while the counter counts in every
+  // cycle. The load cycle of each COUNT_HI write is taken from the next
+  // overflow, and must lie within its transfer with no overflow in or after
+  // it. The bench cannot see the load cycle of an INTERVAL_HI write, so it
+  // places it at the COUNT_HI writes' distance from the handshake, which
+  // must be the same for all of them. Both registers are loaded by the same
+  // register-bus access.
+  task automatic same_cycle_writes();
+    localparam int SOURCE = 1;
+    localparam int COUNTER = 5;
+    localparam int OLD_PERIOD = 3;
+    localparam int NEW_PERIOD = 5;
+    localparam int RESTART = 40;
+    longint count_first [$];
+    longint count_last [$];
+    longint interval_first [$];
+    longint interval_last [$];
+    int interval_old [$];
+    int interval_new [$];
+    longint overflow [$];
+    int delays [$];
+    logic [47:0] value;
+    logic [127:0] wanted;
+    longint load;
+    int present;
+    int next;
+    int index;
+    int collisions;
+    int same_cycle;
+    int next_cycle;
+    int gap;
+    int wanted_gap;
+    if (!offset_known) fail("bench: timestamp offset unknown before the same-cycle writes");
+    all_direct();
+    clear_selects();
+    single_warps();
+    direct[SOURCE].warp_stall[4*pulse_warp[SOURCE] +: 4] = 4'h9;
+    for (int s = 0; s < SOURCES; s++) reg_write(lost_address(s), 32'd0);
+    configure(SOURCE, COUNTER, EVENT_ACTIVE, OLD_PERIOD);
+    tick(4);
+    observe_begin();
+    sequence_clear();
+    sequence_add(ADDR_CTRL, 32'd1);
+    sequence_run();
+    tick(12);
+
+    // COUNT_HI restarts the count 40 events from the carry
+    value = 48'(-RESTART);
+    for (int trial = 0; trial < 24; trial++) begin
+      sequence_clear();
+      sequence_add(counter_address(SOURCE, COUNTER, FIELD_COUNT_LO), value[31:0]);
+      sequence_add(counter_address(SOURCE, COUNTER, FIELD_COUNT_HI), {16'd0, value[47:32]}, cycle + 20 + trial % 4);
+      sequence_run();
+      count_first.push_back(sequence_accepted[1]);
+      count_last.push_back(sequence_answered[1]);
+      tick(RESTART + 8 + trial % 3);
+    end
+
+    // INTERVAL_HI switches the period between 3 and 5
+    present = OLD_PERIOD;
+    for (int trial = 0; trial < 30; trial++) begin
+      next = (present == OLD_PERIOD) ? NEW_PERIOD : OLD_PERIOD;
+      value = 48'(-next);
+      sequence_clear();
+      sequence_add(counter_address(SOURCE, COUNTER, FIELD_INTERVAL_LO), value[31:0]);
+      sequence_add(counter_address(SOURCE, COUNTER, FIELD_INTERVAL_HI), {16'd0, value[47:32]}, cycle + 20 + trial % 4);
+      sequence_run();
+      interval_first.push_back(sequence_accepted[1]);
+      interval_last.push_back(sequence_answered[1]);
+      interval_old.push_back(present);
+      interval_new.push_back(next);
+      present = next;
+      tick(24 + trial % 5);
+    end
+    sequence_clear();
+    sequence_add(ADDR_CTRL, 32'd0);
+    sequence_run();
+    poll_drained(sequence_accepted[0] + 1040, "after the same-cycle writes");
+    check_no_loss("after the same-cycle writes");
+
+    foreach (observed_record[i]) begin
+      wanted = pulse_record(SOURCE, COUNTER, EVENT_ACTIVE, observed_record[i][127:80]);
+      if (observed_record[i] !== wanted)
+        fail($sformatf("record of the written counter\n    seen     %s\n    expected %s",
+                       record_text(observed_record[i]), record_text(wanted)));
+      overflow.push_back(ts_difference(observed_record[i][127:80], ts_offset));
+    end
+
+    // COUNT_HI: load cycle from the next overflow
+    collisions = 0;
+    foreach (count_first[j]) begin
+      index = -1;
+      foreach (overflow[i]) if (index < 0 && overflow[i] > count_last[j]) index = i;
+      if (index < 1) begin
+        fail($sformatf("no overflow around the COUNT_HI write accepted at cycle %0d", count_first[j]));
+        continue;
+      end
+      load = overflow[index] - RESTART;
+      if (load < count_first[j] || load > count_last[j])
+        fail($sformatf("COUNT_HI write: the overflow at cycle %0d puts the load at cycle %0d, outside its transfer from %0d to %0d",
+                       overflow[index], load, count_first[j], count_last[j]));
+      else if (overflow[index - 1] >= load)
+        fail($sformatf("overflow at cycle %0d, in or after the cycle %0d of a COUNT_HI write", overflow[index - 1], load));
+      else if (load - overflow[index - 1] > OLD_PERIOD)
+        fail($sformatf("overflow missing between cycle %0d and the COUNT_HI write at cycle %0d", overflow[index - 1], load));
+      else begin
+        if (load - overflow[index - 1] == OLD_PERIOD) collisions++;
+        delays.push_back(int'(load - count_first[j]));
+      end
+    end
+    delays.sort();
+    if (delays.size() == 0) return;
+    if (delays[0] != delays[delays.size() - 1]) begin
+      fail($sformatf("bench: COUNT_HI writes loaded %0d to %0d cycles after their handshake, so INTERVAL_HI writes cannot be placed",
+                     delays[0], delays[delays.size() - 1]));
+      return;
+    end
+
+    // INTERVAL_HI: a reload up to the load cycle takes the old period
+    same_cycle = 0;
+    next_cycle = 0;
+    foreach (interval_first[j]) begin
+      load = interval_first[j] + delays[0];
+      if (load > interval_last[j])
+        fail($sformatf("bench: INTERVAL_HI write placed at cycle %0d, after its response at %0d", load, interval_last[j]));
+      for (int i = 0; i + 1 < overflow.size(); i++) begin
+        if (overflow[i] < interval_first[j] - 12 || overflow[i] > interval_last[j] + 12) continue;
+        gap = int'(overflow[i + 1] - overflow[i]);
+        wanted_gap = (overflow[i] <= load) ? interval_old[j] : interval_new[j];
+        if (gap != wanted_gap)
+          fail($sformatf("reload at cycle %0d, %0d cycles from an INTERVAL_HI write loaded at cycle %0d: period %0d, expected %0d",
+                         overflow[i], overflow[i] - load, load, gap, wanted_gap));
+        if (overflow[i] == load) same_cycle++;
+        if (overflow[i] == load + 1) next_cycle++;
+      end
+    end
+    $display("same-cycle writes: COUNT_HI loads %0d cycles after the handshake, %0d of 24 on an overflow; INTERVAL_HI reloads %0d in the write cycle and %0d in the next",
+             delays[0], collisions, same_cycle, next_cycle);
+    if (collisions == 0) fail("bench: no COUNT_HI write fell on an overflow");
+    if (same_cycle == 0 || next_cycle == 0) fail("bench: no reload in the cycle of an INTERVAL_HI write or the one after");
   endtask
 
   //--------------------------------------------------------------------
@@ -1552,6 +2327,8 @@ module crux_pmu_tb;
     stop_and_check();
     probe_on[3] = 1'b0;
     report_latency();
+
+    same_cycle_writes();
   endtask
 
   //--------------------------------------------------------------------
@@ -1858,7 +2635,7 @@ module crux_pmu_tb;
 
   task automatic pulse_source(int s);
     if (s < 4) begin
-      direct[s].event_bits[$urandom_range(15)] = 1'b1;
+      direct[s].event_bits[$urandom_range((counters < 16) ? counters - 1 : 15)] = 1'b1;
       direct[s].event_warp = 4'($urandom_range(15));
     end else direct_shared[$urandom_range(23)] = 1'b1;
   endtask
@@ -1928,6 +2705,10 @@ module crux_pmu_tb;
     tick(2500);
     stop_and_check();
     report_latency();
+
+    // order under rapid toggling and after TIME loads
+    rapid_toggles();
+    time_loads(18, 0);
   endtask
 
   //--------------------------------------------------------------------
@@ -1973,7 +2754,9 @@ module crux_pmu_tb;
     longint baseline;
     watchdog_cycles = 90000;
     for (int s = 0; s < 4; s++) begin
-      if (s == 2) for (int n = 0; n < counters; n++) configure(2, n, 6'h2F, 1, random_mask());
+      // Scheduler 2 takes every slot, so that each of its counters overflows
+      // on the last pulse and some are still pending at the clear.
+      if (s == 2) for (int n = 0; n < counters; n++) configure(2, n, 6'h2F, 1);
       else begin
         for (int n = 0; n < 3; n++) configure(s, n, EVENT_ISSUE, 24 + n, random_mask());
         configure(s, 3, EVENT_ACTIVE, 16 * 24 + $urandom_range(100), random_mask());
@@ -2046,6 +2829,10 @@ module crux_pmu_tb;
     tick();
     wait_records(300);
     stop_and_check();
+
+    // short enables and TIME loads after long idle periods
+    short_enables();
+    time_loads(6, 3000);
   endtask
 
   //--------------------------------------------------------------------
