@@ -13,9 +13,9 @@ This is the trial netlist. Every level is synthesized at full size and placed on
 | target | required | measured | run, commit |
 |---|---|---|---|
 | setup at SS, 5% OCV, 27 ps uncertainty, at placement | WNS no worse than -44 ps | `crux_sched` -0.0 ps, `crux_merge` -0.5 ps, `crux_pmu` +86.1 ps | `place-c12`, `b34e3d9` |
-| trace throughput, every source backlogged | 1 record per cycle | 1.0 | bench `workload`, `a49b1c5` |
-| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `a49b1c5` |
-| capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `a49b1c5` |
+| trace throughput, every source backlogged | 1 record per cycle | 1.0 base; 0.9992 final (open, cause not found) | bench `workload`, `782e8c5` |
+| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `782e8c5` |
+| capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `782e8c5` |
 | placed cells, all levels | about 117,000 | 132,801 (13% over at 12 counters, the smallest accepted) | `place-c12`, `b34e3d9` |
 | counter partition utilization, routed | 51% | 45.7% at placement, before clock tree and hold repair | `place-c12`, `b34e3d9` |
 | merge utilization, routed | 53% | 47.6% at placement | `place-c12`, `b34e3d9` |
@@ -36,7 +36,8 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 - `reg_enable` enters the count stage of both partitions without a register and is their worst path at placement.
 - The partitions' timing views are written at SS only and from before the clock tree, so the top's hold and fast-corner figures are not yet meaningful.
 - Four mutants survive the bench: `configured_any` stuck at 1 twice (a power-saving enable that changes no output), the bridge's `axi_running` stuck at 1, and the null register's hold stuck at 0 (which only delays a bound). The last two have no test that catches them yet.
-- The bench leaves untested a write to `COUNT_HI` in the cycle of a count, the reload after an `INTERVAL_HI` write, events inside the 4-cycle enable window, and the saturation of `LOST`.
+- The bench leaves untested the events inside the 4-cycle enable window, issues inside the 2-cycle PC invalidation window, and the saturation of `LOST`.
+- The final revision's workload run measures 0.9992 records per cycle, short of the 1.0 that the base reaches; the cause is not found yet.
 
 ## Using it
 
