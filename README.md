@@ -37,7 +37,7 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 - The partitions' timing views are written at SS only and from before the clock tree, so the top's hold and fast-corner figures are not yet meaningful.
 - Four mutants survive the bench: `configured_any` stuck at 1 twice (a power-saving enable that changes no output), the bridge's `axi_running` stuck at 1, and the null register's hold stuck at 0 (which only delays a bound). The last two have no test that catches them yet.
 - The bench leaves untested the events inside the 4-cycle enable window, issues inside the 2-cycle PC invalidation window, and the saturation of `LOST`.
-- The final revision's workload run measures 0.9992 records per cycle, short of the 1.0 that the base reaches; the cause is not found yet.
+- The final revision's workload run measures 0.9992 records per cycle, short of the 1.0 that the base reaches. The cause is not found yet.
 
 ## Using it
 
