@@ -258,7 +258,7 @@ The order, credit and drain protocol is checked in Murphi by two models, which `
 
 Both models use three sources (two partitions and the merge's own source) and a small timestamp, kept so that the wrap falls among the compared values. The message model has 2 credits, a 2-entry source buffer and at most 3 records in flight, and delivers a send in the same step. The pipeline model has a 4-entry buffer, at most 4 records in flight outside a backlog mode, and a one-register trace output. Neither carries the record payload or the lost-sample counts. The progress bounds above are the tightest that pass, found by the checker.
 
-The models found four faults in the first version of this protocol, which the design now avoids: idle flags kept from an earlier drain, idle flags cleared only at the enable, a stale null arriving at the enable edge, and a null register kept through the drain. Each is a scenario in the bench's ``drain`` and ``order`` runs, which also toggle the enable as fast as the AXI slave allows.
+The models found four faults in the first version of this protocol, which the design now avoids: idle flags kept from an earlier drain, idle flags cleared only at the enable, a stale null arriving at the enable edge, and a null register kept through the drain. Each is a scenario in the bench's ``drain`` and ``order`` runs, which also toggle the enable as fast as the AXI slave allows. An enable through the AXI slave lasts at least 10 cycles and every source sends a null within about 5, so the two idle-flag faults and the stale null cannot be seen at the ports. RTL copies with those faults pass the bench, and the models remain the only evidence for them.
 
 Register bus
 ------------
