@@ -25,7 +25,7 @@ This is the trial netlist. Every level is synthesized at full size and placed on
 | channels between partitions | at most 12 um | 11.66 um | `place-c12`, `b34e3d9` |
 | clock skew, insertion delay, static IR drop, idle power, hold at FF | see the specification | not measured: no clock tree or routing yet | |
 
-What is closed: the specification, interface and review table; the Murphi models of the merge protocol; the full-size RTL of both revisions with its bench (12 runs, mutants and coverage within the sign-off's bars); placement of every level within 5% of the period.
+What is closed: the specification, interface and review table; the Murphi models of the merge protocol; the full-size RTL of both revisions with its bench (12 runs on both revisions; mutants within the sign-off's bars for `crux_pmu` and `crux_sched`, coverage for `crux_pmu`); placement of every level within 5% of the period.
 
 What is open: clock trees, routing, GDS and a whole sign-off run at every level; the final revision's layout; the project's own scripts for flat timing, skew, IR and idle power. The placed total misses the 117,000-cell estimate by 13%, mostly in the merge, whose 24 counters and five queues take 37,409 placed cells against 19,000 planned.
 
@@ -35,7 +35,7 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up (about 10 cycles), so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
 - `reg_enable` enters the count stage of both partitions without a register and is their worst path at placement.
 - The partitions' timing views are written at SS only and from before the clock tree, so the top's hold and fast-corner figures are not yet meaningful.
-- Four mutants survive the bench: `configured_any` stuck at 1 twice (a power-saving enable that changes no output), the bridge's `axi_running` stuck at 1, and the null register's hold stuck at 0 (which only delays a bound). The last two have no test that catches them yet.
+- The merge's mutant draw is caught 25 of 30 times against the bar of 26 (`tb/pending`). Its survivors lie in the shared-unit counters, which the bench drives too lightly. At the top, the bridge's `axi_running` stuck at 1 and the null register's hold stuck at 0 (which only delays a bound) also survive, and `configured_any` stuck at 1 is a power-saving enable that changes no output.
 - The bench leaves untested the events inside the 4-cycle enable window, issues inside the 2-cycle PC invalidation window, and the saturation of `LOST`.
 - The final revision's workload run measures 0.9992 records per cycle, short of the 1.0 that the base reaches. The cause is not found yet.
 
