@@ -8,7 +8,7 @@ The placed top, base revision (run `place-c12`, commit `b34e3d9`): the four coun
 
 ## Status
 
-This is the trial netlist. Every level is synthesized at full size and placed on its floorplan at the mission clock, and the RTL passes its bench on both revisions. Nothing is routed yet, so no level is signed off, and figures from placement use ideal clocks. The open items stand in `signoff/pending` and `tb/pending`.
+This is the trial netlist. Every level is synthesized at full size and placed on its floorplan at the mission clock, and the RTL passes its bench on both revisions. Nothing is routed yet, so no level is signed off, and figures from placement use ideal clocks. The open items stand in `signoff/pending`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up (about 10 cycles), so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
 - `reg_enable` enters the count stage of both partitions without a register and is their worst path at placement.
 - The partitions' timing views are written at SS only and from before the clock tree, so the top's hold and fast-corner figures are not yet meaningful.
-- The merge's mutant draw is caught 25 of 30 times against the bar of 26 (`tb/pending`). Its survivors lie in the shared-unit counters, which the bench drives too lightly. At the top, the bridge's `axi_running` stuck at 1 and the null register's hold stuck at 0 (which only delays a bound) also survive, and `configured_any` stuck at 1 is a power-saving enable that changes no output.
+- The merge's mutant draw is caught 25 of 30 times against the bar of 26 (`signoff/pending`). Its survivors lie in the shared-unit counters, which the bench drives too lightly. At the top, the bridge's `axi_running` stuck at 1 and the null register's hold stuck at 0 (which only delays a bound) also survive, and `configured_any` stuck at 1 is a power-saving enable that changes no output.
 - The bench leaves untested the events inside the 4-cycle enable window, issues inside the 2-cycle PC invalidation window, and the saturation of `LOST`.
 - The final revision's workload run measures 0.9992 records per cycle, short of the 1.0 that the base reaches. The cause is not found yet.
 
