@@ -47,7 +47,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It checks the locked limits, runs the bench on the RTL with mutants and coverage at every level, takes `crux_sched` through global placement with its constraint, macro and supply checks, holds the placed design to the floorplan and scan targets, and runs `signoff run --early` on every level.
+It checks the locked limits, runs the bench on the RTL with mutants at every level (coverage joins at RTL freeze), takes `crux_sched` through global placement with its constraint, macro and supply checks, holds the placed design to the floorplan and scan targets, and runs `signoff run --early` on every level.
 
 Other targets: `make place` (every level through placement and timing repair, `THREADS=4` by default, `REV=base` or `REV=final`), `make synth-LEVEL`, `make place-LEVEL`, and `make model` (the Murphi models, outside CI).
 
