@@ -31,9 +31,12 @@ set_output_delay {*}$outside -max 700 [get_ports src*_credit]
 set_output_delay {*}$outside -min 0 [get_ports src*_credit]
 
 # Shared events, reset, register bus and timestamp, from the south strip
-set south_inputs [get_ports {shared_event* rst_n reg_valid reg_write reg_addr* reg_wdata* reg_enable ts_value*}]
+set south_inputs [get_ports {shared_event* rst_n reg_valid reg_write reg_addr* reg_wdata* ts_value*}]
 set_input_delay {*}$outside -max 450 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
+# The enable is decoded at the top and lands on a single flop at the edge.
+set_input_delay {*}$outside -max 600 [get_ports reg_enable]
+set_input_delay {*}$outside -min 0 [get_ports reg_enable]
 set_output_delay {*}$outside -max 550 [get_ports {reg_rdata* reg_drained}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_rdata* reg_drained}]
 

@@ -103,12 +103,20 @@ Clock gates are all instances of ``crux_clock_gate``, which holds one ``ICGx1_AS
      - profiling enabled, or a write to the counter, or a pending sample, or reset
    * - one counter's interval and select
      - a register-bus write to that counter, or reset
-   * - scheduler input registers and stall copies
-     - profiling enabled, or reset
+   * - scheduler input registers, stall copies, select registers and PC shadow feed
+     - the enable of the cycle at the ports or of any of the 3 cycles before it, or a pending sample in the partition, or reset
    * - PC shadow
      - profiling enabled, or a pending sample in the partition, or reset
    * - record path of a partition (pick, write, buffer, output queue, channel)
      - profiling enabled, or the drain not complete, or reset
+   * - shared-unit input and select registers in the merge
+     - the enable of the port cycle 1 or 2 cycles back, or reset
+
+In this table "profiling enabled" is the enable of the port cycle whose events are in the count stage. Each partition and the merge register ``reg_enable`` in a flop at their edge, and that copy changes at the same edge as ``CTRL.ENABLE``. So it holds the enable of the cycle now at the ports, and its delays by 1 to 4 cycles hold the enable of the port cycles before. The count stage, the PC invalidation, the idle flag, the record path's gate and the merge's drain logic all use the copy delayed by 3 cycles.
+
+The front-end gate follows an event through its stages. An ICG's latch takes its enable in the cycle before the gated edge, so an event at the ports in cycle c needs the gate open in cycles c, c+1 and c+2 for its input, copy and select edges. Its pick without contention reads the stall reasons of port cycle c+2 from the PC shadow feed, which needs cycle c+3 as well, and from c+4 on its pending flag holds the gate until the pick. The copy and its delays by 1, 2 and 3 cycles carry the enable of port cycle c in exactly the cycles c to c+3. For example, when ``CTRL.ENABLE`` is set at edge 100, each partition's copy is set at edge 100 as well. The input gate's latch is then open for edge 101, which registers port cycle 100, and the count stage counts that cycle's events at edge 104. From the fourth cycle after the last enabled port cycle, with no sample pending, the front end takes no clock edge, whatever the buses carry.
+
+The merge's shared-unit events are registered once at the top, so the input and select edges of port cycle c are c+2 and c+3, and its gate needs the copy's delays by 1 and 2 cycles only.
 
 Every enable includes the local reset, so that a synchronous reset reaches the registers behind a gate that the reset itself would close. The reset pipeline below counts that stage.
 
@@ -288,7 +296,7 @@ The top's register file reaches each partition over a register bus in the core d
      - read data in the second cycle after the access, zero in every other cycle
    * - ``reg_enable``
      - in
-     - profiling enable, lagging the port-cycle enable by 3 cycles
+     - profiling enable, the value that ``CTRL.ENABLE`` takes at the next edge, registered at the partition's edge (see Clocks)
    * - ``reg_drained``
      - in (partition), out (merge)
      - the drain is complete
@@ -365,10 +373,14 @@ and M6, which is what repair gives with a buffer every 50 um or so.
      - in
      - 450
      - top port budget 400, port buffer 42, 4 um of strip and the pin 8
-   * - ``rst_n``, ``reg_*`` inputs, ``ts_value``
+   * - ``rst_n``, ``reg_*`` inputs but ``reg_enable``, ``ts_value``
      - in
      - 450
      - top register 55, at most 340 um of strip from the register file at the west end 340, margin 55
+   * - ``reg_enable``
+     - in
+     - 600
+     - as the other register-bus pins, with the decode of the next ``CTRL.ENABLE`` 190 (see below)
    * - ``reg_rdata``
      - out
      - 550
@@ -414,10 +426,14 @@ detours and repeaters. The credit goes the other way on the same split.
      - out
      - 700
      - as ``rec_*`` of a counter partition
-   * - ``shared_event``, ``rst_n``, ``reg_*`` inputs, ``ts_value``
+   * - ``shared_event``, ``rst_n``, ``reg_*`` inputs but ``reg_enable``, ``ts_value``
      - in
      - 450
      - as the counter partition; the shared-event pipeline sits at the east end, at most 150 um away
+   * - ``reg_enable``
+     - in
+     - 600
+     - as the counter partition
    * - ``reg_rdata``, ``reg_drained``
      - out
      - 550
@@ -434,10 +450,12 @@ detours and repeaters. The credit goes the other way on the same split.
 In the shift mode every port of every level has a quarter of the 10 ns period (2500 ps) each way. The strip's
 buffers and wires take tens of ps there, so the partitions take the top's figure unchanged.
 
-``reg_enable`` enters the count stage of both partitions without a register. Its 450 ps budget leaves 412 ps for
-the fan-out to every counter and 10 to 12 levels of logic, and it is the worst path of the counter partition at
-every run (repair closes it at 0 to -30 ps from one placement to the next). A register at each partition's edge,
-with the top sending the enable a cycle earlier, would take it out of the budget.
+``reg_enable`` drives a single flop beside the pin in each partition, and the fan-out to the counters starts
+from that flop with a whole cycle. At the top the pin is later than the other register-bus pins, since it carries
+the next value of ``CTRL.ENABLE``, decoded from the bridge's access registers. The register takes 55 ps, the
+address compare and the select about 190 ps (four LVT gates before sizing), and the strip up to 340 ps, so the
+farthest partition sees it at about 585 ps. Its budget is therefore 600 ps in, which leaves the partition 262 ps
+for the wire to the edge flop and its setup.
 
 Outlines
 ~~~~~~~~

@@ -156,11 +156,18 @@ module crux_axi_slave (
     if (launch) begin
       request_write <= write_waiting;
     end
-    if (answer && answer_write) begin
-      bresp <= strobe_error ? SLVERR : OKAY;
-    end
     if (answer && !answer_write) begin
       rdata <= response ? response_data : 32'd0;
+    end
+  end
+
+  // Write response
+  // bresp is reset as well, so that no handshake output of the port is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bresp <= OKAY;
+    end else if (answer && answer_write) begin
+      bresp <= strobe_error ? SLVERR : OKAY;
     end
   end
 

@@ -55,7 +55,8 @@ module crux_merge (
   localparam logic [127:0] SHARED_STORED = ~(RESERVED_BITS | SOURCE_BITS | SLOT_BITS | WARP_FIELDS);
 
   logic                          local_rst_n;
-  logic                          enable_before;
+  logic [4:0]                    enable_delay;
+  logic                          count_enable;
   logic                          active;
   logic                          forget_bound;
 
@@ -85,19 +86,22 @@ module crux_merge (
   logic staging_empty;
   logic leave_valid;
 
+  // reg_enable is registered here, where it changes with CTRL.ENABLE, and reaches the drain
+  // logic and the shared counters' count stage 3 cycles later, in step with the partitions.
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      enable_before <= 1'b0;
+      enable_delay <= '0;
       reg_drained <= 1'b1;
     end else begin
-      enable_before <= reg_enable;
+      enable_delay <= {enable_delay[3:0], reg_enable};
       reg_drained <= drained_next;
     end
   end
 
-  assign drained_next = ~reg_enable & (&idle) & ~(|head_valid) & ~leave_valid & staging_empty;
-  assign active = reg_enable | ~reg_drained;
-  assign forget_bound = reg_enable & ~enable_before;
+  assign count_enable = enable_delay[3];
+  assign drained_next = ~count_enable & (&idle) & ~(|head_valid) & ~leave_valid & staging_empty;
+  assign active = count_enable | ~reg_drained;
+  assign forget_bound = count_enable & ~enable_delay[4];
 
   // Record channels
   assign message_valid[3:0] = {src3_valid, src2_valid, src1_valid, src0_valid};
@@ -115,7 +119,7 @@ module crux_merge (
     .nulls_enabled(~reg_drained),
     .shared_event (shared_event),
     .ts_value     (ts_value),
-    .reg_enable   (reg_enable),
+    .enable_delay (enable_delay[3:1]),
     .reg_valid    (reg_valid),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -142,7 +146,7 @@ module crux_merge (
       .message_idle (message_idle[p]),
       .message_data (message_data[p]),
       .forget_bound (forget_bound),
-      .forget_idle  (reg_enable),
+      .forget_idle  (count_enable),
       .pop          (pop[p]),
       .credit       (credit[p]),
       .head_valid   (head_valid[p]),

@@ -14,7 +14,7 @@ module crux_merge_shared #(
   input  logic         nulls_enabled,
   input  logic [31:0]  shared_event,
   input  logic [47:0]  ts_value,
-  input  logic         reg_enable,
+  input  logic [3:1]   enable_delay,
   input  logic         reg_valid,
   input  logic         reg_write,
   input  logic [9:0]   reg_addr,
@@ -33,7 +33,6 @@ module crux_merge_shared #(
   logic [COUNTERS-1:0][WIDTH-1:0]       counts;
   logic [COUNTERS-1:0][WIDTH-1:0]       intervals;
   logic [COUNTERS-1:0][EVENT_WIDTH-1:0] selects;
-  logic [COUNTERS-1:0]                  configured;
   logic [COUNTERS-1:0]                  pending;
   logic [COUNTERS-1:0]                  lost;
   logic [COUNTERS-1:0]                  overflow_loss;
@@ -47,14 +46,18 @@ module crux_merge_shared #(
   logic                                 drop;
 
   // Input and select stages
-  // Like the partitions' front end, these run while any counter has an event selected, since
-  // reg_enable only arrives when the first enabled events reach the count stage.
+  // enable_delay[n] is the enable of the port cycle n cycles back. The top has registered the
+  // events of a port cycle once when enable_delay[1] holds its enable, so the input and select
+  // edges of an enabled cycle are the ones whose ICG latch sees enable_delay[1] and
+  // enable_delay[2].
+  logic                count_enable;
   logic                front_enable;
   logic                front_clk;
   logic [31:0]         events;
   logic [COUNTERS-1:0] increment;
 
-  assign front_enable = ~rst_n | reg_enable | (|configured) | (|pending);
+  assign count_enable = enable_delay[3];
+  assign front_enable = ~rst_n | enable_delay[1] | enable_delay[2];
 
   crux_clock_gate u_front_gate (
     .clk        (clk),
@@ -79,8 +82,6 @@ module crux_merge_shared #(
     logic unused_overflow;
     logic unused_count_clk;
 
-    assign configured[k] = |selects[k];
-
     crux_counter #(
       .WIDTH          (WIDTH),
       .INCREMENT_WIDTH(1),
@@ -89,7 +90,7 @@ module crux_merge_shared #(
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
-      .count_enable  (reg_enable),
+      .count_enable  (count_enable),
       .increment     (increment[k]),
       .write_count   (write_count[k]),
       .write_interval(write_interval[k]),
@@ -182,7 +183,7 @@ module crux_merge_shared #(
   assign message_null = null_valid;
   assign message_data = {null_valid ? null_time : sample_data[127:80], sample_data[79:0]};
 
-  assign idle = ~reg_enable & ~(|pending) & ~sample_valid;
+  assign idle = ~count_enable & ~(|pending) & ~sample_valid;
 
   // Register window
   crux_register_window #(

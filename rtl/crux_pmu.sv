@@ -1,6 +1,7 @@
 // Crux-PMU top level: four counter partitions, the merge partition, the register file and the
 // AXI4-Lite slave. The scheduler buses reach the partitions with no register on the way, and the
-// timestamp and the profiling enable reach every partition 3 cycles after their port cycle.
+// timestamp reaches every partition 3 cycles after its port cycle. The profiling enable goes out
+// as the value that CTRL.ENABLE takes at the next edge, for a register at each partition's edge.
 // Register accesses cross between axi_clk and clk through a level handshake on plain timed
 // paths, since the two clocks are synchronous.
 module crux_pmu (

@@ -35,10 +35,13 @@ module crux_regfile (
   assign select_time_low = access_address == crux_pkg::REG_TIME_LO[11:2];
   assign select_time_high = access_address == crux_pkg::REG_TIME_HI[11:2];
 
-  // Enable and its delays to the partitions
+  // Enable
   logic       enable;
+  logic       enable_next;
   logic [3:0] enable_delay;
   logic       status_drained;
+
+  assign enable_next = (write && select_ctrl) ? access_wdata[0] : enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -46,18 +49,19 @@ module crux_regfile (
       enable_delay <= '0;
       drained <= 1'b1;
     end else begin
-      if (write && select_ctrl) begin
-        enable <= access_wdata[0];
-      end
+      enable <= enable_next;
       enable_delay <= {enable_delay[2:0], enable};
       drained <= merge_drained;
     end
   end
 
-  assign reg_enable = enable_delay[2];
+  // The partitions get the value that ENABLE takes at the next edge. Each registers it at its
+  // edge, so that its copy changes at the same edge as ENABLE, and delays it from there.
+  assign reg_enable = rst_n && enable_next;
 
-  // The merge sees a new enable 3 cycles late and the drain flag returns 2 cycles after that.
-  // Masking with the enable and its four delays clears DRAINED in the cycle ENABLE is set.
+  // The merge's drain logic sees a new enable 3 cycles late and the drain flag returns 2 cycles
+  // after that. Masking with the enable and its four delays clears DRAINED in the cycle ENABLE
+  // is set.
   assign status_drained = drained && !enable && enable_delay == 4'd0;
 
   // Timestamp halves

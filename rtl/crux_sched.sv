@@ -1,9 +1,9 @@
 // Counter partition of one warp scheduler, with counters, PC shadow, buffer and record channel.
 // Events pass the input, copy, select and count stages, and an overflow leaves a sample pending.
 // The pick takes one per cycle with the timestamp, the write stage adds the PC shadow's entry,
-// and the buffer feeds the record channel to the merge under its credits. reg_enable arrives
-// timed for the count stage and is used there without a register, and ts_value is registered
-// once for the pick.
+// and the buffer feeds the record channel to the merge under its credits. reg_enable is
+// registered at the edge, where it changes with CTRL.ENABLE, and delayed three more cycles for
+// the count stage. ts_value is registered once for the pick.
 module crux_sched (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,12 +41,12 @@ module crux_sched (
   localparam int WIDTH        = crux_pkg::COUNT_WIDTH;
 
   logic                                  local_rst_n;
-  logic                                  enable_before;
+  logic [4:0]                            enable_delay;
+  logic                                  count_enable;
   logic                                  path_live;
   logic                                  front_enable;
   logic                                  shadow_enable;
   logic                                  record_enable;
-  logic                                  configured_any;
   logic                                  pending_any;
   logic                                  quiet;
   logic                                  nulls_enabled;
@@ -101,34 +101,32 @@ module crux_sched (
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      enable_before <= 1'b0;
+      enable_delay <= '0;
       path_live <= 1'b0;
     end else begin
-      enable_before <= reg_enable;
+      enable_delay <= {enable_delay[3:0], reg_enable};
       path_live <= record_enable;
     end
   end
 
+  // Count stage enable
+  assign count_enable = enable_delay[3];
+
   // Clock enables
-  // The front end cannot wait for reg_enable, which reaches the partition when the first
-  // enabled events are already at the count stage, so it also runs while any counter has an
-  // event selected.
-  logic [COUNTERS-1:0] configured;
-
-  for (genvar k = 0; k < COUNTERS; k++) begin : g_configured
-    assign configured[k] = |selects[k][crux_pkg::EVENT_WIDTH-1:0];
-  end
-
-  assign configured_any = |configured;
+  // enable_delay[0] is the enable of the cycle now at the ports, and the ICG latch holds it for
+  // the input edge that registers that cycle. An enabled event needs the front end at its input,
+  // copy and select edges, and its pick without contention reads the shadow feed of the port
+  // cycle 2 later, so the gate is open from enable_delay[0] to enable_delay[3]. Pending samples
+  // hold it open after that.
   assign pending_any = |pending;
-  assign front_enable = ~local_rst_n | reg_enable | configured_any | pending_any;
-  assign shadow_enable = reg_enable | pending_any;
-  assign idle = ~reg_enable & ~pending_any & ~sample_valid & buffer_empty;
+  assign front_enable = ~local_rst_n | (|enable_delay[3:0]) | pending_any;
+  assign shadow_enable = count_enable | pending_any;
+  assign idle = ~count_enable & ~pending_any & ~sample_valid & buffer_empty;
 
   // The record path also stays clocked until the partition itself is quiet, so that a drain
   // flag seen early can never freeze a pending sample or a message in the output register.
   assign quiet = idle & ~rec_valid & ~rec_null;
-  assign record_enable = ~local_rst_n | reg_enable | ~reg_drained | ~quiet;
+  assign record_enable = ~local_rst_n | count_enable | ~reg_drained | ~quiet;
 
   // Input and copy stages
   crux_sched_input u_input (
@@ -176,7 +174,7 @@ module crux_sched (
       .events        (events),
       .event_warps   (event_warps),
       .active        (active),
-      .count_enable  (reg_enable),
+      .count_enable  (count_enable),
       .write_count   (write_count[FIRST +: SIZE]),
       .write_interval(write_interval[FIRST +: SIZE]),
       .write_select  (write_select[FIRST +: SIZE]),
@@ -200,7 +198,7 @@ module crux_sched (
     .rst_n       (local_rst_n),
     .scan_en     (scan_en),
     .clock_enable(shadow_enable),
-    .invalidate  (reg_enable & ~enable_before),
+    .invalidate  (count_enable & ~enable_delay[4]),
     .issue_warps (issue_warps),
     .issue_pc    (shadow_pc),
     .warp_active (active),

@@ -24,9 +24,15 @@ modes = ["func"]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
-name = ["shared_event*", "rst_n", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "reg_enable", "ts_value*"]
+name = ["shared_event*", "rst_n", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "ts_value*"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
+
+# The enable is decoded at the top from the bridge's access registers and lands on a single flop here.
+[[timing.port]]
+name = ["reg_enable"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["reg_rdata*", "reg_drained"]

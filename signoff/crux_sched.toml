@@ -14,7 +14,7 @@ sdc = ["constraints/crux_sched.shift.sdc"]
 
 # Pin budgets, derived from the top's port budgets and the channel wires
 [[timing.port]]
-name = ["sched_*", "rst_n", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "reg_enable", "reg_drained", "ts_value*"]
+name = ["sched_*", "rst_n", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "reg_drained", "ts_value*"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
 
@@ -32,6 +32,12 @@ output_ns = [0.0, 0.700]
 name = ["rec_credit"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
+
+# The enable is decoded at the top from the bridge's access registers and lands on a single flop here.
+[[timing.port]]
+name = ["reg_enable"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["scan_en"]
