@@ -9,9 +9,10 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 PARTITIONS := crux_sched crux_merge
+CORNERS_ALL := SS TT FF
 LEVELS := $(PARTITIONS) crux_pmu
 BUILD := build/$(REV)
-STAGES := floorplan power_grid scan_swap place_global scan_stitch place_detail repair
+STAGES := floorplan power_grid scan_swap place_global scan_stitch place_detail repair cts cts_repair route_global route_detail finish
 
 floorplan.file := 2_floorplan.odb
 power_grid.file := 3_power_grid.odb
@@ -20,6 +21,11 @@ place_global.file := 5_place_global.odb
 scan_stitch.file := 6_scan_stitch.odb
 place_detail.file := 7_place_detail.odb
 repair.file := 8_repair.odb
+cts.file := 9_cts.odb
+cts_repair.file := 10_cts_repair.odb
+route_global.file := 11_route_global.odb
+route_detail.file := 12_route_detail.odb
+finish.file := 13_final.odb
 
 # Sections of a level's settings that each stage reads
 synth.sections := Synthesis
@@ -30,6 +36,11 @@ place_global.sections := Synthesis,Power grid and routing,Placement
 scan_stitch.sections := Synthesis,Scan
 place_detail.sections := Synthesis
 repair.sections := Synthesis,Repair
+cts.sections := Synthesis,Clock tree
+cts_repair.sections := Synthesis,Repair,Clock tree
+route_global.sections := Synthesis,Power grid and routing,Repair,Clock tree,Routing
+route_detail.sections := Synthesis,Power grid and routing
+finish.sections := Synthesis
 report.sections := Synthesis
 views.sections := Synthesis
 
@@ -40,17 +51,27 @@ place_global.input := 4_scan_swap.odb
 scan_stitch.input := 5_place_global.odb
 place_detail.input := 6_scan_stitch.odb
 repair.input := 7_place_detail.odb
+cts.input := 8_repair.odb
+cts_repair.input := 9_cts.odb
+route_global.input := 10_cts_repair.odb
+route_detail.input := 11_route_global.odb
+finish.input := 12_route_detail.odb
+
+# Corners loaded by a stage; those that repair hold load the fast one too
+cts_repair.corners := SS FF
+route_global.corners := SS FF
 
 # RTL of a level, from its design JSON, unless FILES is given
 files = $(if $(FILES),$(FILES),$(shell $(PYTHON) flow/design_files.py designs/$(1).json $(REV)))
 
 # Views of the partitions that the top reads
 views = $(if $(filter crux_pmu,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)))
-view_files = $(foreach view,$(call views,$(1)),$(view).lef $(view).lib)
+view_files = $(foreach view,$(call views,$(1)),$(view).lef $(foreach corner,$(CORNERS_ALL),$(view).$(corner).lib))
 
 # Tool identities count as inputs
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 FLOW_COMMON := flow/kit.tcl flow/open.tcl flow/stamp.py
 FORCE:
@@ -91,7 +112,7 @@ $(BUILD)/%/$($(1).file): $(BUILD)/%/$($(1).file:.odb=.inputs)
 	@mkdir -p $$(@D)/logs
 	@echo "$(1) $$* ($(REV))"
 	@env FLOW_DIR=flow LEVEL=$$* OUT=$$(@D) INPUT=$(BUILD)/$$*/$($(1).input) SDC=constraints/$$*.func.sdc \
-		VIEWS="$$(call views,$$*)" THREADS=$(THREADS) \
+		VIEWS="$$(call views,$$*)" THREADS=$(THREADS) CORNERS="$(if $($(1).corners),$($(1).corners),SS)" \
 		openroad -no_init -exit flow/$(1).tcl > $$(@D)/logs/$(1).log 2>&1 \
 		|| { grep -v "ODB-0227\|ODB-0394" $$(@D)/logs/$(1).log | tail -20; exit 1; }
 endef
@@ -111,24 +132,52 @@ $(BUILD)/%/reports/place.rpt: $(BUILD)/%/reports/place.inputs
 		|| { tail -20 $(BUILD)/$*/logs/report.log; exit 1; }
 	@grep -A14 "^Summary" $@
 
-# Abstract and timing view of a partition, from its placed checkpoint
+# Abstract and timing views of a partition, from its routed database, one corner a session
+# With several corners loaded, the fast view would take the slow corner's clock-to-output and hide hold misses at
+# the top.
 define partition_views
-$(BUILD)/$(1)/views/view.inputs: $(BUILD)/$(1)/8_repair.odb FORCE
+$(BUILD)/$(1)/views/$(2).inputs: $(BUILD)/$(1)/13_final.odb FORCE
+	@mkdir -p $$(@D)
 	@$(PYTHON) flow/stamp.py $$@ flow/views.tcl $(FLOW_COMMON) "flow/levels/$(1).tcl#$(views.sections)" constraints/$(1).func.sdc \
-		$$< "=$(OPENROAD_VERSION)"
+		$$< $(BUILD)/$(1)/final/$(1).spef "=$(OPENROAD_VERSION)"
 
-$(BUILD)/$(1)/views/$(1).lib: $(BUILD)/$(1)/views/view.inputs
-	@echo "views $(1) ($(REV))"
-	@env FLOW_DIR=flow LEVEL=$(1) OUT=$(BUILD)/$(1) INPUT=$(BUILD)/$(1)/8_repair.odb SDC=constraints/$(1).func.sdc \
-		VIEWS= THREADS=$(THREADS) \
-		openroad -no_init -exit flow/views.tcl > $(BUILD)/$(1)/logs/views.log 2>&1 \
-		|| { tail -20 $(BUILD)/$(1)/logs/views.log; exit 1; }
-
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).lib ;
-
-views-$(1): $(BUILD)/$(1)/views/$(1).lib
+$(BUILD)/$(1)/views/$(1).$(2).lib: $(BUILD)/$(1)/views/$(2).inputs
+	@echo "views $(1) $(2) ($(REV))"
+	@env FLOW_DIR=flow LEVEL=$(1) OUT=$(BUILD)/$(1) INPUT=$(BUILD)/$(1)/13_final.odb SDC=constraints/$(1).func.sdc \
+		VIEWS= THREADS=$(THREADS) CORNERS=$(2) \
+		openroad -no_init -exit flow/views.tcl > $(BUILD)/$(1)/logs/views_$(2).log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+$(foreach partition,$(PARTITIONS),$(foreach corner,$(CORNERS_ALL),$(eval $(call partition_views,$(partition),$(corner)))))
+
+define partition_abstract
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).SS.lib ;
+
+views-$(1): $(foreach corner,$(CORNERS_ALL),$(BUILD)/$(1)/views/$(1).$(corner).lib)
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_abstract,$(partition))))
+
+# GDS, with the partitions' own streams merged in at the top
+GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT)/lef/fakeregfile_128x64.lef
+GDS_CELLS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT := $(FLOW_HOME)/platforms/asap7
+view_lefs = $(foreach view,$(call views,$(1)),$(view).lef)
+gds_partitions = $(if $(filter crux_pmu,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).gds))
+
+define level_gds
+$(BUILD)/$(1)/final/gds.inputs: $(BUILD)/$(1)/13_final.odb $(call gds_partitions,$(1)) FORCE
+	@$(PYTHON) flow/stamp.py $$@ flow/gds.py $(BUILD)/$(1)/final/$(1).def $(call gds_partitions,$(1)) $(call view_lefs,$(1)) "=$(KLAYOUT_VERSION)"
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.inputs
+	@echo "gds $(1) ($(REV))"
+	@klayout -zz -r flow/gds.py -rd flow_home=$(FLOW_HOME) -rd def_file=$(BUILD)/$(1)/final/$(1).def -rd out=$$@ -rd top=$(1) \
+		-rd lefs="$(GDS_LEFS) $(call view_lefs,$(1))" -rd gds_files="$(GDS_CELLS) $(call gds_partitions,$(1))" \
+		> $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
+
 
 # Checks for continuous integration
 # check-LEVEL holds the global placement to its constraints, macros and supplies; targets-LEVEL holds the placed
@@ -155,6 +204,9 @@ $(foreach stage,$(STAGES),$(stage)-$(1): $(BUILD)/$(1)/$($(stage).file)
 )
 report-$(1): $(BUILD)/$(1)/reports/place.rpt
 place-$(1): report-$(1)
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+route-$(1): gds-$(1)
+measure-$(1): $(BUILD)/$(1)/reports/measure.log
 check-$(1): $(BUILD)/$(1)/reports/check.log
 targets-$(1): $(BUILD)/$(1)/reports/targets.log
 ci-$(1): check-$(1) targets-$(1)
@@ -177,7 +229,7 @@ ci-lock:
 
 define ci_function
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(1) -j $(SIGNOFF_CORES)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(1) -j $(SIGNOFF_CORES)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_function,$(level))))
 
@@ -193,9 +245,39 @@ ci-early-crux_pmu: $(BUILD)/crux_pmu/1_synth.v
 
 .PHONY: ci ci-lock $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level))
 
-# Whole sign-off of every level on what the flow has built so far. Until the clock tree, routing and GDS stages
-# exist, the layout checks fail on the placed databases, and those failures are the next work.
-signoff: place
-	status=0; $(foreach level,$(LEVELS),signoff run signoff/$(level).toml --out build/signoff/$(level) -j $(THREADS) || status=1;) exit $$status
+# Own measures on the routed database: utilization, channels, SLVT share and clock-path slew
+$(BUILD)/%/reports/measure.log: $(BUILD)/%/13_final.odb \
+		$$(if $$(filter crux_pmu,$$*),$$(foreach partition,$$(PARTITIONS),$$(BUILD)/$$(partition)/13_final.odb)) \
+		$$(wildcard constraints/$$*.*.sdc) flow/measure.py FORCE
+	@mkdir -p $(@D)
+	@echo "measure $* ($(REV))"
+	@env FLOW_DIR=flow LEVEL=$* REV=$(REV) INPUT=$< PARTITION_DBS="$(filter-out $<,$(filter %.odb,$^))" \
+		openroad -no_init -threads 1 -python -exit flow/measure.py > $@ 2>&1 || { grep "^measure\|^note\|^error\|^result" $@; exit 1; }
+	@grep "^measure\|^note\|^result" $@
 
-.PHONY: signoff
+# Scan shift through every chain of the final netlists, and the four-state reset simulation
+scan-shift: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds)
+	$(PYTHON) tests/scan_shift/scan_shift.py --rev $(REV)
+
+reset-x: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+	$(PYTHON) tests/reset_x/reset_x.py --rev $(REV)
+
+.PHONY: scan-shift reset-x
+
+# Whole sign-off
+# Each level is built to GDS and run whole, the partitions first, since the top's check of its levels reads their
+# runs. The project's own checks follow, and any failure fails the target after all have run.
+SIGNOFF_JOBS ?= 8
+
+routed: $(foreach level,$(LEVELS),gds-$(level))
+
+signoff-%: gds-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+signoff: routed
+	status=0; \
+	$(foreach level,$(LEVELS),$(MAKE) signoff-$(level) || status=1;) \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff routed $(foreach level,$(LEVELS),signoff-$(level))

@@ -19,11 +19,20 @@ foreach view $::env(VIEWS) {
 }
 
 # Timing views
-foreach lib [concat [liberty_files SS $vt_flavours] $sram_lib] {
-  read_liberty $lib
+# A stage that repairs hold loads the fast corner beside the slow one. The partitions' views come one file a
+# corner, each written in a session of its own.
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach view $::env(VIEWS) {
-  read_liberty $view.lib
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach lib [concat [liberty_files $corner $vt_flavours] $sram_lib] {
+    read_liberty {*}$scope $lib
+  }
+  foreach view $::env(VIEWS) {
+    read_liberty {*}$scope $view.$corner.lib
+  }
 }
 
 # Design
@@ -36,18 +45,21 @@ if {[file extension $::env(INPUT)] eq ".v"} {
 
 # Constraints
 # A warning while the SDC is read (an object that matches nothing, a bad option) stops the stage.
-tee -variable sdc_messages [list read_sdc $::env(SDC)]
-if {[regexp -line {^.*\[WARNING [A-Z]+-[0-9]+\].*$} $sdc_messages warning]} {
-  error "constraints $::env(SDC): $warning"
-}
-
 # The flow leaves scan_en free, which the functional SDC holds low, so that its tree is buffered and the shift
 # paths get hold repair too. No mode switches scan_en at the functional rate, so its setup is not timed here.
-# A check that must see the constraints as sign-off reads them sets signoff_constraints first.
-if {![info exists signoff_constraints]} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+# A check that must see the constraints as sign-off reads them sets signoff_constraints first. Once the clock
+# tree is built the SDC is read again, so that the port budgets count from the tree's mean arrival.
+proc read_constraints {} {
+  tee -variable sdc_messages [list read_sdc $::env(SDC)]
+  if {[regexp -line {^.*\[WARNING [A-Z]+-[0-9]+\].*$} $sdc_messages warning]} {
+    error "constraints $::env(SDC): $warning"
+  }
+  if {![info exists ::signoff_constraints]} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
+read_constraints
 
 # Wire parasitics and cell choice
 source $kit/setRC.tcl

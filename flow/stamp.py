@@ -8,7 +8,7 @@ import hashlib
 import pathlib
 import sys
 
-SECTIONS = {"Synthesis", "Floorplan", "Power grid and routing", "Scan", "Placement", "Repair"}
+SECTIONS = {"Synthesis", "Floorplan", "Power grid and routing", "Scan", "Placement", "Repair", "Clock tree", "Routing"}
 
 
 def sections(path, wanted):

@@ -47,3 +47,13 @@ set place_density 0.60
 # Repair
 set setup_margin 0
 set max_utilization 70
+
+# Clock tree
+# LVT buffers on M5 wires, with leaf clusters about a tap pitch across.
+set clock_buffer_sizes {4 8 12}
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25

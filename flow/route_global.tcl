@@ -1,0 +1,32 @@
+# Global route, with a round of repair on the routed estimates
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open.tcl
+file mkdir $out/reports
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+set_wire_rc -clock -layer M5
+global_route -congestion_report_file $out/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair
+# Moved and new cells are routed again incrementally before the database is written.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# ASAP7's technology LEF holds no antenna rules, so this reports nothing to repair; it is run to show that.
+check_antennas
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $out/11_route_global.odb
