@@ -264,6 +264,12 @@ reset-x: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
 .PHONY: scan-shift reset-x
 
+# Flat timing across the levels, every copy of each partition linked in, with clock skew and insertion delay
+flat: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds) flow/flat_timing.py flow/flat_timing.tcl
+	$(PYTHON) flow/flat_timing.py --build $(BUILD) --out $(BUILD)/flat --jobs 2
+
+.PHONY: flat
+
 # Whole sign-off
 # Each level is built to GDS and run whole, the partitions first, since the top's check of its levels reads their
 # runs. The project's own checks follow, and any failure fails the target after all have run.
