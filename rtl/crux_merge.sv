@@ -210,11 +210,14 @@ module crux_merge (
     end
   end
 
+  // The data register loads in every active cycle in which it is not held for the FIFO, with or
+  // without a pop. Its gate enable then comes from registers alone, because the pop arrives too late
+  // in the cycle for a gate that sits high in the tree above 128 flops.
   logic leave_data_clk;
 
   crux_clock_gate u_leave_data_gate (
     .clk        (clk),
-    .enable     ((|pop) | ~local_rst_n),
+    .enable     ((active & ~(leave_valid & staging_full)) | ~local_rst_n),
     .test_enable(scan_en),
     .gated_clk  (leave_data_clk)
   );
