@@ -61,6 +61,9 @@ finish.input := 12_route_detail.odb
 cts_repair.corners := SS FF
 route_global.corners := SS FF
 
+# Detailed routing is most of a level's run, so it takes more threads than the other stages.
+route_detail.threads := 8
+
 # RTL of a level, from its design JSON, unless FILES is given
 files = $(if $(FILES),$(FILES),$(shell $(PYTHON) flow/design_files.py designs/$(1).json $(REV)))
 
@@ -112,7 +115,8 @@ $(BUILD)/%/$($(1).file): $(BUILD)/%/$($(1).file:.odb=.inputs)
 	@mkdir -p $$(@D)/logs
 	@echo "$(1) $$* ($(REV))"
 	@env FLOW_DIR=flow LEVEL=$$* OUT=$$(@D) INPUT=$(BUILD)/$$*/$($(1).input) SDC=constraints/$$*.func.sdc \
-		VIEWS="$$(call views,$$*)" THREADS=$(THREADS) CORNERS="$(if $($(1).corners),$($(1).corners),SS)" \
+		VIEWS="$$(call views,$$*)" THREADS=$(if $($(1).threads),$($(1).threads),$(THREADS)) \
+		CORNERS="$(if $($(1).corners),$($(1).corners),SS)" \
 		openroad -no_init -exit flow/$(1).tcl > $$(@D)/logs/$(1).log 2>&1 \
 		|| { grep -v "ODB-0227\|ODB-0394" $$(@D)/logs/$(1).log | tail -20; exit 1; }
 endef
@@ -269,6 +273,24 @@ flat: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds) flow/flat_
 	$(PYTHON) flow/flat_timing.py --build $(BUILD) --out $(BUILD)/flat --jobs 2
 
 .PHONY: flat
+
+# Idle power against full load: the bench's idle_power run on each level's final netlist, power at TT
+power: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds) $(foreach partition,$(PARTITIONS),views-$(partition))
+	$(PYTHON) tests/power/idle_power.py --rev $(REV) --jobs 2
+
+.PHONY: power
+
+# The project's own checks on the routed design
+own-checks:
+	status=0; \
+	$(foreach level,$(LEVELS),$(MAKE) measure-$(level) || status=1;) \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) flat || status=1; \
+	$(MAKE) power || status=1; \
+	exit $$status
+
+.PHONY: own-checks
 
 # Whole sign-off
 # Each level is built to GDS and run whole, the partitions first, since the top's check of its levels reads their

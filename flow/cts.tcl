@@ -19,5 +19,72 @@ set_propagated_clock [all_clocks]
 read_constraints
 estimate_parasitics -placement
 report_clock_skew
+
+# Gated branches
+# The tree builder balances the branches behind clock gates only coarsely, and a large gated branch can reach
+# its registers 40 ps or more before the rest, which the paths into it lose. Each branch whose registers' mean
+# latency lies more than clock_branch_tolerance below the mean of all registers of its clock gets a buffer at
+# its gate's output, one a round.
+proc branch_gate {pin} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {![llength $driver]} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return [get_full_name $cell]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return ""
+}
+
+proc branch_means {} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set branches {}
+    set all {}
+    dict for {pin corners} $pins {
+      set latency [expr {[lindex [dict values $corners] 0] * 1e12}]
+      lappend all $latency
+      dict lappend branches [branch_gate $pin] $latency
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    dict for {gate latencies} $branches {
+      if {$gate ne ""} {
+        dict set means $gate [expr {$mean - [tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+      }
+    }
+  }
+  return $means
+}
+
+set branch_buffer BUFx4_ASAP7_75t_[lindex $vt_flavours 0]
+set inserted 0
+for {set round 1} {$round <= $clock_branch_rounds} {incr round} {
+  set early {}
+  dict for {gate deficit} [branch_means] {
+    if {$deficit > $clock_branch_tolerance} {
+      lappend early $gate
+      puts [format "branch %s %.1f ps early, round %d" $gate $deficit $round]
+      incr inserted
+      insert_buffer -buffer_cell $branch_buffer -net [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]] \
+        -buffer_name clock_branch_delay_$inserted -net_name clock_branch_net_$inserted
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+
+estimate_parasitics -placement
+report_clock_skew
 report_clock_latency
 write_db $out/9_cts.odb

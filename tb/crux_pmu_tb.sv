@@ -2504,12 +2504,7 @@ module crux_pmu_tb;
   //--------------------------------------------------------------------
   // test=workload
 
-  task automatic test_workload();
-    longint start_records;
-    longint clear_cycle;
-    real rate;
-    watchdog_cycles = 60000;
-    loss_allowed = 1'b1;
+  task automatic configure_workload();
     for (int s = 0; s < 4; s++) begin
       for (int n = 0; n < counters; n++)
         case (n % 4)
@@ -2523,6 +2518,15 @@ module crux_pmu_tb;
     shared_mode = MODE_RANDOM;
     shared_rate = 500;
     ready_mode = READY_HIGH;
+  endtask
+
+  task automatic test_workload();
+    longint start_records;
+    longint clear_cycle;
+    real rate;
+    watchdog_cycles = 60000;
+    loss_allowed = 1'b1;
+    configure_workload();
     set_profiling(1'b1);
 
     // every source backlogged, trace_ready held high
@@ -2864,6 +2868,50 @@ module crux_pmu_tb;
   endtask
 
   //--------------------------------------------------------------------
+  // test=idle_power
+
+  // Marks the window that power analysis reads: 1 under full load, 2 while
+  // profiling is off and drained
+  int power_window = 0;
+
+  task automatic test_idle_power();
+    int window;
+    longint from;
+    longint baseline;
+    bit drained;
+    window = 2000;
+    void'($value$plusargs("power_cycles=%d", window));
+    watchdog_cycles = 20000 + 2 * longint'(window);
+    loss_allowed = 1'b1;
+    configure_workload();
+    set_profiling(1'b1);
+    tick(1000);
+
+    // full load, as in the workload run
+    from = cycle;
+    power_window = 1;
+    tick(window);
+    power_window = 0;
+    $display("power window full %0d %0d", from, cycle);
+
+    // profiling off and drained, buses as under full load
+    set_profiling(1'b0);
+    wait_drained(1000);
+    tick(32);
+    baseline = valid_cycles;
+    from = cycle;
+    power_window = 2;
+    tick(window);
+    power_window = 0;
+    $display("power window idle %0d %0d", from, cycle);
+    if (valid_cycles != baseline) fail("trace_valid high in the idle window");
+    read_status(drained);
+    if (!drained) fail("STATUS.DRAINED clear after the idle window");
+    check_lost_registers();
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------
   // test=core_reset
 
   task automatic wait_core_reset(int count);
@@ -3098,6 +3146,7 @@ module crux_pmu_tb;
       "wrap": test_wrap();
       "drain": test_drain();
       "idle": test_idle();
+      "idle_power": test_idle_power();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       default: fail({"unknown test ", test_name});

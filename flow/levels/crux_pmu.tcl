@@ -69,6 +69,8 @@ set max_utilization 95
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
+set clock_branch_tolerance 15
+set clock_branch_rounds 4
 set hold_margin 10
 
 # Routing
