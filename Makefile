@@ -12,7 +12,7 @@ PARTITIONS := crux_sched crux_merge
 CORNERS_ALL := SS TT FF
 LEVELS := $(PARTITIONS) crux_pmu
 BUILD := build/$(REV)
-STAGES := floorplan power_grid scan_swap place_global scan_stitch place_detail repair cts cts_repair route_global route_detail finish
+STAGES := floorplan power_grid scan_swap place_global scan_stitch place_detail repair cts hold route_global route_detail finish
 
 floorplan.file := 2_floorplan.odb
 power_grid.file := 3_power_grid.odb
@@ -22,7 +22,7 @@ scan_stitch.file := 6_scan_stitch.odb
 place_detail.file := 7_place_detail.odb
 repair.file := 8_repair.odb
 cts.file := 9_cts.odb
-cts_repair.file := 10_cts_repair.odb
+hold.file := 10_hold.odb
 route_global.file := 11_route_global.odb
 route_detail.file := 12_route_detail.odb
 finish.file := 13_final.odb
@@ -36,8 +36,8 @@ place_global.sections := Synthesis,Power grid and routing,Placement
 scan_stitch.sections := Synthesis,Scan
 place_detail.sections := Synthesis
 repair.sections := Synthesis,Repair
-cts.sections := Synthesis,Clock tree
-cts_repair.sections := Synthesis,Repair,Clock tree
+cts.sections := Synthesis,Clock tree,Repair
+hold.sections := Synthesis,Repair,Clock tree
 route_global.sections := Synthesis,Power grid and routing,Repair,Clock tree,Routing
 route_detail.sections := Synthesis,Power grid and routing
 finish.sections := Synthesis
@@ -52,14 +52,13 @@ scan_stitch.input := 5_place_global.odb
 place_detail.input := 6_scan_stitch.odb
 repair.input := 7_place_detail.odb
 cts.input := 8_repair.odb
-cts_repair.input := 9_cts.odb
-route_global.input := 10_cts_repair.odb
+hold.input := 9_cts.odb
+route_global.input := 10_hold.odb
 route_detail.input := 11_route_global.odb
 finish.input := 12_route_detail.odb
 
-# Corners loaded by a stage; those that repair hold load the fast one too
-cts_repair.corners := SS FF
-route_global.corners := SS FF
+# Corners loaded by a stage; the hold repair loads the fast one too
+hold.corners := SS FF
 
 # Detailed routing is most of a level's run, so it takes more threads than the other stages.
 route_detail.threads := 8
@@ -109,7 +108,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 define openroad_stage
 $(BUILD)/%/$($(1).file:.odb=.inputs): $(BUILD)/%/$($(1).input) $$$$(call view_files,$$$$*) FORCE
 	@$(PYTHON) flow/stamp.py $$@ flow/$(1).tcl $(FLOW_COMMON) "flow/levels/$$*.tcl#$($(1).sections)" constraints/$$*.func.sdc \
-		$$< $$(call view_files,$$*) "=$(OPENROAD_VERSION)"
+		$$< $$(call view_files,$$*) "=$(OPENROAD_VERSION)" $(if $($(1).corners),"=corners $($(1).corners)")
 
 $(BUILD)/%/$($(1).file): $(BUILD)/%/$($(1).file:.odb=.inputs)
 	@mkdir -p $$(@D)/logs

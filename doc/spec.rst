@@ -642,6 +642,25 @@ about 300 ps, so 395 ps leaves room to balance the SRAM clock pins with the flop
 edge beside the AXI slave and is balanced to the core tree at the registers of the bridge, with its 714 ps budget
 measured from the ``axi_clk`` port.
 
+The tree builder balances the branches behind clock gates only by their depth, so a large gated branch (the
+merge's leave data and staging FIFO, 119 and 283 flops) reached its flops about 40 ps before the rest, and a small
+one behind a chain of padding buffers about 50 ps after. After the tree is built the flow therefore measures each
+gated branch's mean latency and puts a buffer at the gate's output of every branch more than 15 ps early, up to
+four rounds. Late branches are left to timing repair.
+
+Flat timing
+~~~~~~~~~~~
+
+Sign-off times the top with the partitions as timing views, so we also time the whole design flat (``make
+flat``). It links ``crux_pmu`` with every copy of ``crux_sched`` and ``crux_merge`` from their final netlists, reads
+each level's extracted parasitics (the one ``crux_sched`` file into all four copies) and then the top's constraints
+as sign-off reads them after the clock tree. Each mode is timed in an OpenSTA session of its own at SS for setup
+and hold, and at FF for hold. In the shift mode ``scan_en`` is left free, because OpenSTA stops the clock at a gate
+whose SE is held at 1, so shift and capture paths are both timed at the shift clock. Insertion delay is the latest
+clock arrival at any register or SRAM clock pin, from the clock port at SS with the 5% derate, and skew is the
+latest minus the earliest of those arrivals over every sink of a clock. The run passes when every setup and hold
+WNS is at least zero, the insertion delays are within 595 ps and 714 ps and each clock's skew is within 100 ps.
+
 IR drop
 ~~~~~~~
 

@@ -1,4 +1,4 @@
-# Clock tree
+# Clock tree, and setup repair against it
 source $::env(FLOW_DIR)/open.tcl
 set block [ord::get_db_block]
 
@@ -83,8 +83,20 @@ for {set round 1} {$round <= $clock_branch_rounds} {incr round} {
   estimate_parasitics -placement
 }
 detailed_placement
-
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+# Setup repair against the tree
+# It runs here at the slow corner alone. With the fast corner loaded as well, repair_timing on the merge made no
+# move in 30 minutes, against 110 moves in 3 minutes with one corner.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
 write_db $out/9_cts.odb

@@ -11,12 +11,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair
-# Moved and new cells are routed again incrementally before the database is written.
+# Setup repair
+# Moved and new cells are routed again incrementally before the database is written. Hold was repaired with a
+# margin before routing, and what routing takes of it is left to the ECO on the routed database.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 check_placement -verbose
