@@ -111,12 +111,24 @@ Clock gates are all instances of ``crux_clock_gate``, which holds one ``ICGx1_AS
      - profiling enabled, or the drain not complete, or reset
    * - shared-unit input and select registers in the merge
      - the enable of the port cycle 1 or 2 cycles back, or reset
+   * - shared-event register at the top
+     - ``CTRL.ENABLE``, or reset
+   * - ``TIME_LO`` staging and ``TIME_HI`` hold registers
+     - an access to ``TIME_LO``, or reset
+   * - global read data stages
+     - a read of the global window in this cycle or one of the 2 before, or reset
+   * - register-bus address and write data, bridge read data
+     - a launched access, or the read data's capture cycle, or the bridge's clear
+   * - AXI write address and data, read address, read data
+     - the channel's handshake, or the answer of a read, or the AXI reset
 
 In this table "profiling enabled" is the enable of the port cycle whose events are in the count stage. Each partition and the merge register ``reg_enable`` in a flop at their edge, and that copy changes at the same edge as ``CTRL.ENABLE``. So it holds the enable of the cycle now at the ports, and its delays by 1 to 4 cycles hold the enable of the port cycles before. The count stage, the PC invalidation, the idle flag, the record path's gate and the merge's drain logic all use the copy delayed by 3 cycles.
 
 The front-end gate follows an event through its stages. An ICG's latch takes its enable in the cycle before the gated edge, so an event at the ports in cycle c needs the gate open in cycles c, c+1 and c+2 for its input, copy and select edges. Its pick without contention reads the stall reasons of port cycle c+2 from the PC shadow feed, which needs cycle c+3 as well, and from c+4 on its pending flag holds the gate until the pick. The copy and its delays by 1, 2 and 3 cycles carry the enable of port cycle c in exactly the cycles c to c+3. For example, when ``CTRL.ENABLE`` is set at edge 100, each partition's copy is set at edge 100 as well. The input gate's latch is then open for edge 101, which registers port cycle 100, and the count stage counts that cycle's events at edge 104. From the fourth cycle after the last enabled port cycle, with no sample pending, the front end takes no clock edge, whatever the buses carry.
 
 The merge's shared-unit events are registered once at the top, so the input and select edges of port cycle c are c+2 and c+3, and its gate needs the copy's delays by 1 and 2 cycles only.
+
+The top's shared-event register takes port cycle c at edge c+1. ``CTRL.ENABLE`` holds the enable of port cycle c during cycle c, so it is used directly as that gate's enable, and every port cycle that can be counted is registered. While profiling is off the register holds its last value, and the merge's input gate is closed as well. The top's other gates follow the register bus, so they open only around an access. The timestamp counter and its delay to the partitions are never gated, because software reads ``TIME`` while profiling is off and the partitions need the timestamp at the enable.
 
 Every enable includes the local reset, so that a synchronous reset reaches the registers behind a gate that the reset itself would close. The reset pipeline below counts that stage.
 

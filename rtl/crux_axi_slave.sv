@@ -31,7 +31,9 @@ module crux_axi_slave (
   output logic [15:2] request_address,
   output logic [31:0] request_data,
   input  logic        response,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+
+  input  logic        scan_en
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -142,7 +144,39 @@ module crux_axi_slave (
   end
 
   // Held values
-  always_ff @(posedge clk) begin
+  logic write_accept;
+  logic read_accept;
+  logic read_answer;
+  logic write_clk;
+  logic read_address_clk;
+  logic read_data_clk;
+
+  assign write_accept = (awvalid && awready) || (wvalid && wready);
+  assign read_accept = arvalid && arready;
+  assign read_answer = answer && !answer_write;
+
+  crux_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_accept || reset),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  crux_clock_gate u_read_address_gate (
+    .clk        (clk),
+    .enable     (read_accept || reset),
+    .test_enable(scan_en),
+    .gated_clk  (read_address_clk)
+  );
+
+  crux_clock_gate u_read_data_gate (
+    .clk        (clk),
+    .enable     (read_answer || reset),
+    .test_enable(scan_en),
+    .gated_clk  (read_data_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (awvalid && awready) begin
       write_address <= awaddr;
     end
@@ -150,14 +184,23 @@ module crux_axi_slave (
       write_data <= wdata;
       write_strobe_full <= &wstrb;
     end
-    if (arvalid && arready) begin
+  end
+
+  always_ff @(posedge read_address_clk) begin
+    if (read_accept) begin
       read_address <= araddr;
     end
+  end
+
+  always_ff @(posedge read_data_clk) begin
+    if (read_answer) begin
+      rdata <= response ? response_data : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (launch) begin
       request_write <= write_waiting;
-    end
-    if (answer && !answer_write) begin
-      rdata <= response ? response_data : 32'd0;
     end
   end
 

@@ -17,7 +17,9 @@ module crux_bridge_core (
   output logic        bus_write,
   output logic [9:0]  bus_address,
   output logic [31:0] bus_wdata,
-  input  logic [31:0] bus_rdata
+  input  logic [31:0] bus_rdata,
+
+  input  logic        scan_en
 );
 
   // The AXI half's reset, seen one core cycle late, clears this half as well.
@@ -69,12 +71,32 @@ module crux_bridge_core (
   end
 
   // Access, then read data in its second cycle
-  always_ff @(posedge clk) begin
+  logic access_clk;
+  logic read_clk;
+
+  crux_clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (launch || clear),
+    .test_enable(scan_en),
+    .gated_clk  (access_clk)
+  );
+
+  crux_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_stage[2] || clear),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (launch) begin
       bus_write <= request_write;
       bus_address <= request_address[11:2];
       bus_wdata <= request_data;
     end
+  end
+
+  always_ff @(posedge read_clk) begin
     if (read_stage[2]) begin
       response_data <= bus_rdata;
     end

@@ -136,7 +136,8 @@ module crux_pmu (
     .request_address(request_address),
     .request_data   (request_data),
     .response       (response),
-    .response_data  (response_data)
+    .response_data  (response_data),
+    .scan_en        (scan_en)
   );
 
   // Core half of the bridge
@@ -167,7 +168,8 @@ module crux_pmu (
     .bus_write      (reg_write),
     .bus_address    (reg_addr),
     .bus_wdata      (reg_wdata),
-    .bus_rdata      (reg_rdata)
+    .bus_rdata      (reg_rdata),
+    .scan_en        (scan_en)
   );
 
   assign reg_rdata = global_rdata | sched_rdata[0] | sched_rdata[1] | sched_rdata[2] | sched_rdata[3] | merge_rdata;
@@ -178,6 +180,7 @@ module crux_pmu (
   logic [47:0] time_load_value;
   logic [47:0] ts_value;
   logic        reg_enable;
+  logic        ctrl_enable;
   logic        merge_drained;
   logic        reg_drained;
 
@@ -193,8 +196,10 @@ module crux_pmu (
     .time_load      (time_load),
     .time_load_value(time_load_value),
     .reg_enable     (reg_enable),
+    .ctrl_enable    (ctrl_enable),
     .merge_drained  (merge_drained),
-    .drained        (reg_drained)
+    .drained        (reg_drained),
+    .scan_en        (scan_en)
   );
 
   crux_timestamp u_timestamp (
@@ -207,16 +212,25 @@ module crux_pmu (
   );
 
   // Shared events get the partitions' north-edge register here, so the merge's count stage
-  // lines up with the schedulers' (port, top, merge input, select, count).
+  // lines up with the schedulers' (port, top, merge input, select, count). This register takes
+  // port cycle c at edge c+1, and CTRL.ENABLE holds the enable of port cycle c during cycle c,
+  // so the gate's latch opens exactly the edges whose events can be counted.
+  logic        shared_event_enable;
+  logic        shared_event_clk;
   logic [31:0] shared_event_registered;
 
-  crux_delay #(
-    .WIDTH(32)
-  ) u_shared_event_pipe (
-    .clk(clk),
-    .in (shared_event),
-    .out(shared_event_registered)
+  assign shared_event_enable = ctrl_enable || !core_rst_n;
+
+  crux_clock_gate u_shared_event_gate (
+    .clk        (clk),
+    .enable     (shared_event_enable),
+    .test_enable(scan_en),
+    .gated_clk  (shared_event_clk)
   );
+
+  always_ff @(posedge shared_event_clk) begin
+    shared_event_registered <= shared_event;
+  end
 
   // Counter partition 0
   logic         rec0_valid;

@@ -14,8 +14,11 @@ module crux_regfile (
   output logic [47:0] time_load_value,
 
   output logic        reg_enable,
+  output logic        ctrl_enable,
   input  logic        merge_drained,
-  output logic        drained
+  output logic        drained,
+
+  input  logic        scan_en
 );
 
   // Register decode
@@ -58,6 +61,7 @@ module crux_regfile (
   // The partitions get the value that ENABLE takes at the next edge. Each registers it at its
   // edge, so that its copy changes at the same edge as ENABLE, and delays it from there.
   assign reg_enable = rst_n && enable_next;
+  assign ctrl_enable = enable;
 
   // The merge's drain logic sees a new enable 3 cycles late and the drain flag returns 2 cycles
   // after that. Masking with the enable and its four delays clears DRAINED in the cycle ENABLE
@@ -65,10 +69,21 @@ module crux_regfile (
   assign status_drained = drained && !enable && enable_delay == 4'd0;
 
   // Timestamp halves
+  logic        time_enable;
+  logic        time_clk;
   logic [31:0] time_low_stage;
   logic [15:0] time_high_hold;
 
-  always_ff @(posedge clk) begin
+  assign time_enable = !rst_n || (access_valid && select_time_low);
+
+  crux_clock_gate u_time_gate (
+    .clk        (clk),
+    .enable     (time_enable),
+    .test_enable(scan_en),
+    .gated_clk  (time_clk)
+  );
+
+  always_ff @(posedge time_clk) begin
     if (!rst_n) begin
       time_low_stage <= '0;
       time_high_hold <= '0;
@@ -111,7 +126,30 @@ module crux_regfile (
     end
   end
 
+  // The read stages load zero in the cycle after a read, so they only need edges for 2 cycles
+  // after it. The reset opens the gate as well and clears them, since they have no reset.
+  logic [1:0] read_pending;
+  logic       read_enable;
+  logic       read_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= '0;
+    end else begin
+      read_pending <= {read_pending[0], read};
+    end
+  end
+
+  assign read_enable = !rst_n || read || read_pending != 2'd0;
+
+  crux_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_enable),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_stage <= read ? read_value : 32'd0;
     read_data <= read_stage;
   end
