@@ -12,7 +12,7 @@ PARTITIONS := crux_sched crux_merge
 CORNERS_ALL := SS TT FF
 LEVELS := $(PARTITIONS) crux_pmu
 BUILD := build/$(REV)
-STAGES := floorplan power_grid scan_swap place_global scan_stitch place_detail repair cts hold route_global route_detail finish
+STAGES := floorplan power_grid scan_swap place_global scan_stitch place_detail repair cts hold route_global route_detail eco finish
 
 floorplan.file := 2_floorplan.odb
 power_grid.file := 3_power_grid.odb
@@ -25,7 +25,8 @@ cts.file := 9_cts.odb
 hold.file := 10_hold.odb
 route_global.file := 11_route_global.odb
 route_detail.file := 12_route_detail.odb
-finish.file := 13_final.odb
+eco.file := 13_eco.odb
+finish.file := 14_final.odb
 
 # Sections of a level's settings that each stage reads
 synth.sections := Synthesis
@@ -40,6 +41,7 @@ cts.sections := Synthesis,Clock tree,Repair
 hold.sections := Synthesis,Repair,Clock tree
 route_global.sections := Synthesis,Power grid and routing,Repair,Clock tree,Routing
 route_detail.sections := Synthesis,Power grid and routing
+eco.sections := Synthesis,Power grid and routing,Repair
 finish.sections := Synthesis
 report.sections := Synthesis
 views.sections := Synthesis
@@ -55,13 +57,16 @@ cts.input := 8_repair.odb
 hold.input := 9_cts.odb
 route_global.input := 10_hold.odb
 route_detail.input := 11_route_global.odb
-finish.input := 12_route_detail.odb
+eco.input := 12_route_detail.odb
+finish.input := 13_eco.odb
 
 # Corners loaded by a stage; the hold repair loads the fast one too
 hold.corners := SS FF
+eco.corners := SS FF
 
 # Detailed routing is most of a level's run, so it takes more threads than the other stages.
 route_detail.threads := 8
+eco.threads := 8
 
 # RTL of a level, from its design JSON, unless FILES is given
 files = $(if $(FILES),$(FILES),$(shell $(PYTHON) flow/design_files.py designs/$(1).json $(REV)))
@@ -139,14 +144,14 @@ $(BUILD)/%/reports/place.rpt: $(BUILD)/%/reports/place.inputs
 # With several corners loaded, the fast view would take the slow corner's clock-to-output and hide hold misses at
 # the top.
 define partition_views
-$(BUILD)/$(1)/views/$(2).inputs: $(BUILD)/$(1)/13_final.odb FORCE
+$(BUILD)/$(1)/views/$(2).inputs: $(BUILD)/$(1)/14_final.odb FORCE
 	@mkdir -p $$(@D)
 	@$(PYTHON) flow/stamp.py $$@ flow/views.tcl $(FLOW_COMMON) "flow/levels/$(1).tcl#$(views.sections)" constraints/$(1).func.sdc \
 		$$< $(BUILD)/$(1)/final/$(1).spef "=$(OPENROAD_VERSION)"
 
 $(BUILD)/$(1)/views/$(1).$(2).lib: $(BUILD)/$(1)/views/$(2).inputs
 	@echo "views $(1) $(2) ($(REV))"
-	@env FLOW_DIR=flow LEVEL=$(1) OUT=$(BUILD)/$(1) INPUT=$(BUILD)/$(1)/13_final.odb SDC=constraints/$(1).func.sdc \
+	@env FLOW_DIR=flow LEVEL=$(1) OUT=$(BUILD)/$(1) INPUT=$(BUILD)/$(1)/14_final.odb SDC=constraints/$(1).func.sdc \
 		VIEWS= THREADS=$(THREADS) CORNERS=$(2) \
 		openroad -no_init -exit flow/views.tcl > $(BUILD)/$(1)/logs/views_$(2).log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
@@ -169,7 +174,7 @@ view_lefs = $(foreach view,$(call views,$(1)),$(view).lef)
 gds_partitions = $(if $(filter crux_pmu,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).gds))
 
 define level_gds
-$(BUILD)/$(1)/final/gds.inputs: $(BUILD)/$(1)/13_final.odb $(call gds_partitions,$(1)) FORCE
+$(BUILD)/$(1)/final/gds.inputs: $(BUILD)/$(1)/14_final.odb $(call gds_partitions,$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ flow/gds.py $(BUILD)/$(1)/final/$(1).def $(call gds_partitions,$(1)) $(call view_lefs,$(1)) "=$(KLAYOUT_VERSION)"
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.inputs
@@ -249,8 +254,8 @@ ci-early-crux_pmu: $(BUILD)/crux_pmu/1_synth.v
 .PHONY: ci ci-lock $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level))
 
 # Own measures on the routed database: utilization, channels, SLVT share and clock-path slew
-$(BUILD)/%/reports/measure.log: $(BUILD)/%/13_final.odb \
-		$$(if $$(filter crux_pmu,$$*),$$(foreach partition,$$(PARTITIONS),$$(BUILD)/$$(partition)/13_final.odb)) \
+$(BUILD)/%/reports/measure.log: $(BUILD)/%/14_final.odb \
+		$$(if $$(filter crux_pmu,$$*),$$(foreach partition,$$(PARTITIONS),$$(BUILD)/$$(partition)/14_final.odb)) \
 		$$(wildcard constraints/$$*.*.sdc) flow/measure.py FORCE
 	@mkdir -p $(@D)
 	@echo "measure $* ($(REV))"

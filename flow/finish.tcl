@@ -16,7 +16,7 @@ global_connect
 check_placement -verbose
 
 # Database and DEF come before extraction, which drops the router's patches.
-write_db $out/13_final.odb
+write_db $out/14_final.odb
 write_def $out/final/$level.def
 
 # Netlist without the physical-only cells

@@ -24,7 +24,7 @@ level = os.environ["LEVEL"]
 revision = os.environ.get("REV", "base")
 flow = os.environ.get("FLOW_DIR", "flow")
 build = f"build/{revision}"
-database = os.environ.get("INPUT", f"{build}/{level}/13_final.odb")
+database = os.environ.get("INPUT", f"{build}/{level}/14_final.odb")
 failures = 0
 
 
@@ -182,7 +182,7 @@ else:
 # The whole design counts every copy of a partition, from the partitions' own databases.
 if level == "crux_pmu":
     partition_paths = os.environ.get("PARTITION_DBS",
-                                     " ".join(f"{build}/{name}/13_final.odb" for name in PARTITION_MASTERS)).split()
+                                     " ".join(f"{build}/{name}/14_final.odb" for name in PARTITION_MASTERS)).split()
     counted = {}
     for path in partition_paths:
         partition_block = read_block(path)
