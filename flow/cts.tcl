@@ -89,9 +89,11 @@ report_clock_latency
 
 # Setup repair against the tree
 # It runs here at the slow corner alone. With the fast corner loaded as well, repair_timing on the merge made no
-# move in 30 minutes, against 110 moves in 3 minutes with one corner.
+# move in 30 minutes, against 110 moves in 3 minutes with one corner. Its iterations are bounded, since on the
+# merge it then ran on for 40 minutes without finishing.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
+  -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 global_connect

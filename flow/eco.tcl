@@ -33,7 +33,8 @@ if {$setup >= 0 && $hold >= 0} {
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
   global_route -start_incremental
   if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_repair_iterations \
+      -max_utilization $max_utilization
   }
   repair_timing -hold -hold_margin 2 -max_utilization $max_utilization -max_buffer_percent 5
   detailed_placement

@@ -16,7 +16,8 @@ report_worst_slack -min
 # margin before routing, and what routing takes of it is left to the ECO on the routed database.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
+  -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 check_placement -verbose

@@ -56,6 +56,8 @@ set clock_cluster_diameter 20
 set clock_branch_tolerance 15
 set clock_branch_rounds 4
 set hold_margin 10
+# Setup repair after the tree stops after this many endpoint iterations, about 10 minutes on the merge.
+set setup_repair_iterations 400
 
 # Routing
 set route_adjustment 0.25
