@@ -12,14 +12,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup repair
-# Moved and new cells are routed again incrementally before the database is written. Hold was repaired with a
-# margin before routing, and what routing takes of it is left to the ECO on the routed database.
-global_route -start_incremental
+# The repaired cells are legalized and the whole design is routed again. An incremental route after the repair
+# ended in congestion on the merge (GRT-0116), where the first route had no overflow.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
   -max_utilization $max_utilization
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+global_route -congestion_report_file $out/reports/congestion_repair.rpt -verbose
 check_placement -verbose
 global_connect
 
