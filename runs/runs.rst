@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty. Placement runs use ideal clocks, and their hold figure is before any hold repair. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty. Placement runs use ideal clocks, and their hold figure is before any hold repair. From ``route-r1`` on, slacks are with the clock tree propagated, hold is the worse of SS and FF, and global-route figures rest on the router's estimates. The DRC column is the detailed router's violation count where a run reached it.
 
 .. list-table::
    :header-rows: 1
@@ -84,4 +84,27 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 10,068
      - 657
 
-Records: ``place-c16.rst`` and ``place-c12.rst``.
+   * - ``route-r1``
+     - ``93c91eb``
+     - ``crux_sched``
+     - global route (detailed route running)
+     - -26.4
+     - -57.5
+     - 11.5
+     - 0
+     - 17 after iteration 3
+     - not counted
+     - 3,389
+   * - ``route-r1``
+     - ``93c91eb``
+     - ``crux_merge``
+     - global route (detailed route stopped)
+     - -128.5
+     - -12,489
+     - 11.3
+     - 0
+     - 19,239 after iteration 0
+     - not counted
+     - 5,957
+
+Records: ``place-c16.rst``, ``place-c12.rst`` and ``route-r1.rst``.

@@ -8,36 +8,41 @@ The placed top, base revision (run `place-c12`, commit `b34e3d9`): the four coun
 
 ## Status
 
-This is the trial netlist. Every level is synthesized at full size and placed on its floorplan at the mission clock, and the RTL passes its bench on both revisions. Nothing is routed yet, so no level is signed off, and figures from placement use ideal clocks. The open items stand in `signoff/pending`.
+The flow now runs every stage to GDS: clock tree with gated-branch balancing, setup repair at SS, hold repair at SS and FF, global and detailed route, an ECO stage on the routed database, fill, GDS and the partitions' timing views one corner a session. The first pass through it (run `route-r1`, RTL of commit `109bd53`) took `crux_sched` and `crux_merge` through global route. `crux_sched` is being routed in detail, and `crux_merge`'s detailed route was stopped after its first iteration left 19,239 violations. The top has not been built past synthesis, since it needs the routed partitions' views, and no whole sign-off run has been made. No level is signed off, and the open items stand in `signoff/pending`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty, at placement | WNS no worse than -44 ps | `crux_sched` -0.0 ps, `crux_merge` -0.5 ps, `crux_pmu` +86.1 ps | `place-c12`, `b34e3d9` |
-| trace throughput, every source backlogged | 1 record per cycle | 1.0 base; 0.9992 final (open, cause not found) | bench `workload`, `782e8c5` |
-| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `782e8c5` |
-| capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `782e8c5` |
-| placed cells, all levels | about 117,000 | 132,801 (13% over at 12 counters, the smallest accepted) | `place-c12`, `b34e3d9` |
-| counter partition utilization, routed | 51% | 45.7% at placement, before clock tree and hold repair | `place-c12`, `b34e3d9` |
-| merge utilization, routed | 53% | 47.6% at placement | `place-c12`, `b34e3d9` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | at global route: `crux_sched` -26.4 ps, `crux_merge` -128.5 ps (routing estimates); top not built | `route-r1`, `93c91eb` |
+| hold at SS and FF, 8 ps uncertainty | WNS at least 0 | at global route: `crux_sched` +11.5 ps, `crux_merge` +11.3 ps | `route-r1`, `93c91eb` |
+| global route overflow | none | 0 at both partitions (M3 at 48% and 61%) | `route-r1`, `93c91eb` |
+| trace throughput, every source backlogged | 1 record per cycle | 1.0 base; 0.9992 final (open, cause not found) | bench `workload`, `109bd53` |
+| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `109bd53` |
+| capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `109bd53` |
+| placed cells, all levels | about 117,000 | not counted on a routed design yet; 132,801 at placement before the clock tree, and hold repair then added 2,377 buffers to each counter partition and 5,157 to the merge | `place-c12`, `route-r1` |
+| counter partition utilization | 51% | 49.9% at global route | `route-r1`, `93c91eb` |
+| merge utilization | 53% | 54.1% at global route | `route-r1`, `93c91eb` |
 | scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top) | `place-c12`, `b34e3d9` |
-| SLVT share | at most 35% of cells | 8.4%, 10.8%, 2.4% at placement | `place-c12`, `b34e3d9` |
+| SLVT share | at most 35% of cells | 9.2% and 11.8% at global route | `route-r1`, `93c91eb` |
+| clock skew inside a partition | 60 ps of the 100 ps | 87 ps (`crux_sched`) and 101 ps (`crux_merge`) by `report_clock_skew` at SS, the derates included | `route-r1`, `952a3da` |
 | outline | about 2:1, long side north | 365.9 x 156.6 um (2.3:1) | `place-c12`, `b34e3d9` |
 | channels between partitions | at most 12 um | 11.66 um | `place-c12`, `b34e3d9` |
-| clock skew, insertion delay, static IR drop, idle power, hold at FF | see the specification | not measured: no clock tree or routing yet | |
+| idle power, profiling off and drained | at most 14% of full load | 47.8% on placed stand-ins before the top's and the front end's gates were added; not measured on the present RTL | `tests/power`, stand-ins |
+| insertion delay, skew across the levels, static IR drop, flat timing | see the specification | not measured: the top is not routed | |
 
-What is closed: the specification, interface and review table; the Murphi models of the merge protocol; the full-size RTL of both revisions with its bench (12 runs on both revisions; mutants within the sign-off's bars for `crux_pmu` and `crux_sched`, coverage for `crux_pmu`); placement of every level within 5% of the period.
+What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (16 runs, passing on both revisions at `109bd53`); coverage at every level and mutants within the bars for `crux_pmu` and `crux_sched`; the four-state reset simulation (passes on the RTL at `109bd53` and on the synthesized netlists at `8decfe1`); CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
 
-What is open: clock trees, routing, GDS and a whole sign-off run at every level; the final revision's layout; the project's own scripts for flat timing, skew, IR and idle power. The placed total misses the 117,000-cell estimate by 13%, mostly in the merge, whose 24 counters and five queues take 37,409 placed cells against 19,000 planned.
+What is open: detailed routing of both partitions (the merge's does not converge yet), the top's layout, every whole sign-off run, the own checks on final netlists (scan shift, flat timing with skew and insertion, idle power, layout measures), the hand-off views, RTL freeze and the outlines for the limits (derived in `runs/route-r1.rst`).
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
-- The counter partition's front-end gate opens while any counter has an event selected, even with profiling off, because the enable reaches the partition 3 cycles after the events it governs. The idle-power target (profiling off, event buses toggling) has not been measured and may be missed unless software clears the selects.
+- The merge's path from an input queue's read pointer through the five-way compare to the leave register has 22 levels and misses by 40 ps after the tree (-65 ps at its worst, where a late gated branch launches and an early one captures). Late branches are not balanced by the flow, and repair cannot take that much out of the compare.
+- The merge's first detailed-route iteration left 19,239 violations (M2 end-of-line keep-out and shorts most), against 9,182 in the counter partition, which routed down to 17 in three iterations. At 54% utilization and 61% of M3 at global route, the merge is denser than the counter partition.
+- Idle power is likely to miss 14%: the timestamp and the partitions' root clock trees run while profiling is off. The front end's and the top's gates are new and not measured yet.
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up (about 10 cycles), so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
-- `reg_enable` enters the count stage of both partitions without a register and is their worst path at placement.
-- The partitions' timing views are written at SS only and from before the clock tree, so the top's hold and fast-corner figures are not yet meaningful.
-- The merge's mutant draw is caught 25 of 30 times against the bar of 26 (`signoff/pending`). Its survivors lie in the shared-unit counters, which the bench drives too lightly. At the top, the bridge's `axi_running` stuck at 1 and the null register's hold stuck at 0 (which only delays a bound) also survive, and `configured_any` stuck at 1 is a power-saving enable that changes no output.
-- The bench leaves untested the events inside the 4-cycle enable window, issues inside the 2-cycle PC invalidation window, and the saturation of `LOST`.
+- The merge's mutant draw is caught 25 of 30 times against the bar of 26 (`signoff/pending`). Its survivors lie in the shared-unit counters, which the bench drives too lightly. At the top, the bridge's `axi_running` stuck at 1, a null-register term and one shared event bit also survive.
+- The bench leaves untested the events inside the 4-cycle enable window (a cycle-by-cycle comparison against the previous RTL covered the enable changes, but it is not in the repository), issues inside the 2-cycle PC invalidation window, and the saturation of `LOST`.
 - The final revision's workload run measures 0.9992 records per cycle, short of the 1.0 that the base reaches. The cause is not found yet.
+- CI takes 20 min 12 s, just over its 20-minute aim, since coverage joined it.
 
 ## Using it
 
@@ -47,9 +52,9 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It checks the locked limits, runs the bench on the RTL with mutants at every level (coverage joins at RTL freeze), takes `crux_sched` through global placement with its constraint, macro and supply checks, holds the placed design to the floorplan and scan targets, and runs `signoff run --early` on every level.
+It checks the locked limits, runs the bench on the RTL with coverage and mutants at every level, takes `crux_sched` through global placement with its constraint, macro and supply checks, holds the placed design to the floorplan and scan targets, and runs `signoff run --early` on every level.
 
-Other targets: `make place` (every level through placement and timing repair, `THREADS=4` by default, `REV=base` or `REV=final`), `make synth-LEVEL`, `make place-LEVEL`, and `make model` (the Murphi models, outside CI).
+Other targets: `make place` (every level through placement and timing repair, `THREADS=4` by default, `REV=base` or `REV=final`), `make route-LEVEL` (to GDS), `make views-PARTITION` (abstract and timing views at SS, TT and FF), `make signoff` (every level to GDS, the whole sign-off run of each, then `make own-checks`), `make own-checks` (`measure-LEVEL`, `scan-shift`, `reset-x`, `flat` and `power`), and `make model` (the Murphi models, outside CI).
 
 ## Documents
 
