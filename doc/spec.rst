@@ -544,6 +544,12 @@ base at 51%. With the two SRAMs (562 um2) that is a core of 55.4 x 132.03 um, an
 (5,243 x 1.10 / 0.53 = 10,882 um2 against 10,352 for the final at 56%), which gives 88.560 um, and the final
 revision sits at 52.6% there.
 
+The first routed pass (run ``route-r1``) measured the growth. At global route the counter partition stood at
+49.9% (9% over its placed area, with 2,377 hold buffers) and the merge at 54.1% (14%, with 5,157 hold buffers).
+The merge's growth is larger than the 10% allowed, and its first detailed-route
+iteration did not converge well at that density, so its outline is the first to revisit. The outlines that the
+sized utilizations give from these areas are in that run's record.
+
 The top's placed cells (10,068) are 536 scan flops, 1,260 port buffers, 1,569 other cells and 6,703 taps and end
 caps. Most of the last sit at the ends of the short rows in the channels and the 2.16 um margins beside the
 outer partitions.
