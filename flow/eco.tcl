@@ -4,13 +4,14 @@ source $::env(FLOW_DIR)/open.tcl
 set block [ord::get_db_block]
 file mkdir $out/reports
 
+# Extraction drops the router's patches from the database in memory, and a detailed route after it would then
+# mend every net. So the routed database is extracted in a session of its own, and this one only reads the result.
 proc extract_and_read {name} {
-  global kit out corners
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $out/reports/$name.spef
+  global out corners
+  set spef $out/reports/$name.spef
+  exec env SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $out/logs/extract_$name.log 2>@1
   foreach corner $corners {
-    read_spef -corner $corner $out/reports/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -24,9 +25,8 @@ proc slack_summary {} {
 extract_and_read eco_before
 lassign [slack_summary] setup hold
 
-# Repair only where the routed design misses, since every round reroutes. Extraction drops the router's
-# patches from the database in memory, so an untouched design is passed on as read, and a repaired one is
-# written before it is extracted again.
+# Repair only where the routed design misses, since every round reroutes. An untouched design is passed on as
+# read.
 if {$setup >= 0 && $hold >= 0} {
   file copy -force $::env(INPUT) $out/13_eco.odb
 } else {
@@ -43,6 +43,4 @@ if {$setup >= 0 && $hold >= 0} {
   global_route -end_incremental
   detailed_route -save_guide_updates -output_drc $out/reports/eco_drc.rpt -verbose 1
   write_db $out/13_eco.odb
-  extract_and_read eco_after
-  slack_summary
 }
