@@ -8,12 +8,13 @@ The placed top, base revision (run `place-c12`, commit `b34e3d9`): the four coun
 
 ## Status
 
-The flow now runs every stage to GDS: clock tree with gated-branch balancing, setup repair at SS, hold repair at SS and FF, global and detailed route, an ECO stage on the routed database, fill, GDS and the partitions' timing views one corner a session. The first pass through it (run `route-r1`, RTL of commit `109bd53`) took `crux_sched` and `crux_merge` through global route. `crux_sched` is being routed in detail, and `crux_merge`'s detailed route was stopped after its first iteration left 19,239 violations. The top has not been built past synthesis, since it needs the routed partitions' views, and no whole sign-off run has been made. No level is signed off, and the open items stand in `signoff/pending`.
+The flow now runs every stage to GDS: clock tree with gated-branch balancing, setup repair at SS, hold repair at SS and FF, global and detailed route, an ECO stage on the routed database, fill, GDS and the partitions' timing views one corner a session. The first pass through it (run `route-r1`, RTL of commit `109bd53`) routed `crux_sched` in detail without a violation, and its ECO was still routing when this was written; `crux_merge` went through global route, and its detailed route was stopped after its first iteration left 19,239 violations. The top has not been built past synthesis, since it needs the routed partitions' views, and no whole sign-off run has been made. No level is signed off, and the open items stand in `signoff/pending`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | at global route: `crux_sched` -26.4 ps, `crux_merge` -128.5 ps (routing estimates); top not built | `route-r1`, `93c91eb` |
-| hold at SS and FF, 8 ps uncertainty | WNS at least 0 | at global route: `crux_sched` +11.5 ps, `crux_merge` +11.3 ps | `route-r1`, `93c91eb` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` routed and extracted -36.4 ps (12 endpoints); `crux_merge` -128.5 ps at global route (routing estimates); top not built | `route-r1`, `d32f516` |
+| hold at SS and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` routed and extracted -8.8 ps (6 endpoints); `crux_merge` +11.3 ps at global route | `route-r1`, `d32f516` |
+| detailed route | no violation | `crux_sched` 0 after 5 iterations; `crux_merge` 19,239 after its first, stopped | `route-r1`, `93c91eb` |
 | global route overflow | none | 0 at both partitions (M3 at 48% and 61%) | `route-r1`, `93c91eb` |
 | trace throughput, every source backlogged | 1 record per cycle | 1.0 base; 0.9992 final (open, cause not found) | bench `workload`, `109bd53` |
 | drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `109bd53` |
@@ -26,7 +27,7 @@ The flow now runs every stage to GDS: clock tree with gated-branch balancing, se
 | clock skew inside a partition | 60 ps of the 100 ps | 87 ps (`crux_sched`) and 101 ps (`crux_merge`) by `report_clock_skew` at SS, the derates included | `route-r1`, `952a3da` |
 | outline | about 2:1, long side north | 365.9 x 156.6 um (2.3:1) | `place-c12`, `b34e3d9` |
 | channels between partitions | at most 12 um | 11.66 um | `place-c12`, `b34e3d9` |
-| idle power, profiling off and drained | at most 14% of full load | 47.8% on placed stand-ins before the top's and the front end's gates were added; not measured on the present RTL | `tests/power`, stand-ins |
+| idle power, profiling off and drained | at most 14% of full load | 17.1% (counter partitions 12.9%, merge 13.2%, top's own cells 97%) on stand-ins: the partitions at global route with their clock trees, the top as synthesized, power at TT | `tests/power`, RTL `109bd53` |
 | insertion delay, skew across the levels, static IR drop, flat timing | see the specification | not measured: the top is not routed | |
 
 What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (16 runs, passing on both revisions at `109bd53`); coverage at every level and mutants within the bars for `crux_pmu` and `crux_sched`; the four-state reset simulation (passes on the RTL at `109bd53` and on the synthesized netlists at `8decfe1`); CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
@@ -37,7 +38,7 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 
 - The merge's path from an input queue's read pointer through the five-way compare to the leave register has 22 levels and misses by 40 ps after the tree (-65 ps at its worst, where a late gated branch launches and an early one captures). Late branches are not balanced by the flow, and repair cannot take that much out of the compare.
 - The merge's first detailed-route iteration left 19,239 violations (M2 end-of-line keep-out and shorts most), against 9,182 in the counter partition, which routed down to 17 in three iterations. At 54% utilization and 61% of M3 at global route, the merge is denser than the counter partition.
-- Idle power is likely to miss 14%: the timestamp and the partitions' root clock trees run while profiling is off. The front end's and the top's gates are new and not measured yet.
+- Idle power misses 14% on stand-ins (17.1%). The top's own cells draw the same with profiling off as under load (2.2 mW), since the timestamp, its delay line to the partitions and the reset pipelines run free, and each counter partition keeps 1.1 mW (its root clock tree and the timestamp register). Gating the timestamp's delay line and the partitions' timestamp registers with the enable, a few cycles ahead as the front end is, is the next RTL change to try.
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up (about 10 cycles), so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
 - The merge's mutant draw is caught 25 of 30 times against the bar of 26 (`signoff/pending`). Its survivors lie in the shared-unit counters, which the bench drives too lightly. At the top, the bridge's `axi_running` stuck at 1, a null-register term and one shared event bit also survive.
 - The bench leaves untested the events inside the 4-cycle enable window (a cycle-by-cycle comparison against the previous RTL covered the enable changes, but it is not in the repository), issues inside the 2-cycle PC invalidation window, and the saturation of `LOST`.
