@@ -38,7 +38,7 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 
 - The merge's path from an input queue's read pointer through the five-way compare to the leave register has 22 levels and misses by 40 ps after the tree (-65 ps at its worst, where a late gated branch launches and an early one captures). Late branches are not balanced by the flow, and repair cannot take that much out of the compare.
 - The merge's first detailed-route iteration left 19,239 violations (M2 end-of-line keep-out and shorts most), against 9,182 in the counter partition, which routed down to 17 in three iterations. At 54% utilization and 61% of M3 at global route, the merge is denser than the counter partition.
-- Idle power misses 14% on stand-ins (17.1%). The top's own cells draw the same with profiling off as under load (2.2 mW), since the timestamp, its delay line to the partitions and the reset pipelines run free, and each counter partition keeps 1.1 mW (its root clock tree and the timestamp register). Gating the timestamp's delay line and the partitions' timestamp registers with the enable, a few cycles ahead as the front end is, is the next RTL change to try.
+- Idle power misses 14% on stand-ins (17.1%). The top's own cells draw the same with profiling off as under load (2.2 mW), since the timestamp, its delay line to the partitions and the reset pipelines run free, and each counter partition keeps about 1.1 mW, not yet broken down by instance (its clock tree above the gates runs in every cycle). Gating the top's timestamp delay line with the enable, a few cycles ahead as the partitions' front ends are, is the next RTL change to try.
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up (about 10 cycles), so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
 - The merge's mutant draw is caught 25 of 30 times against the bar of 26 (`signoff/pending`). Its survivors lie in the shared-unit counters, which the bench drives too lightly. At the top, the bridge's `axi_running` stuck at 1, a null-register term and one shared event bit also survive.
 - The bench leaves untested the events inside the 4-cycle enable window (a cycle-by-cycle comparison against the previous RTL covered the enable changes, but it is not in the repository), issues inside the 2-cycle PC invalidation window, and the saturation of `LOST`.
