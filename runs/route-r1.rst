@@ -64,7 +64,7 @@ from the stage logs::
      - 87 (295 to 381)
      - 43% / 48%
      - 0
-     - 9,182, 1,628, 1,180, 17
+     - 9,182, 1,628, 1,180, 17, then 7 and 0
    * - ``crux_merge``
      - 101 (320 to 421)
      - 51% / 61%
@@ -80,7 +80,18 @@ The merge's first iteration took 37 minutes at 8 threads, with the counter parti
     eolKeepOut           0   5544      0   1298      0    725      0     84      0      0
 
 At that pace its route would not have ended in this session, so it was stopped, and the counter partition went on
-alone. The merge needs less density before it is routed again: its utilization at global route is 54.1%, a point
+alone. It routed without a violation (154,244 um of wire, 268,332 vias), and extracted at SS and FF it misses by
+a little::
+
+    eco slack setup -36.4 ps hold -8.8 ps
+    [INFO RSZ-0094] Found 12 endpoints with setup violations.
+    [INFO RSZ-0046] Found 6 endpoints with hold violations.
+
+The first ECO extracted the design in its own session and then routed the repaired nets, and its router
+reported 350,363 violations at 30%: extraction had dropped the router's patches from the database in memory.
+The ECO now reads a SPEF from a child session. Its second run resized 4 cells and added 6 hold buffers, and its
+route came down from 552 violations after the first iteration to 415 after the second, about 13 minutes an
+iteration, when this record was written. The merge needs less density before it is routed again: its utilization at global route is 54.1%, a point
 over the 53% that it is sized for, and its M3 is 61% used against 48% in the counter partition.
 
 Outlines for the limits
@@ -126,6 +137,22 @@ specification's utilization gives these outlines:
 The final revision does not reach the 55% and 56% that the specification expects in these outlines, because its
 growth is smaller than the 8% planned (synthesis of both revisions at commit ``109bd53``). The top's width follows
 from four counter partitions, the merge, four 11.664 um channels and 2.16 um margins.
+
+Idle power on stand-ins
+-----------------------
+
+``tests/power/idle_power.py`` on the RTL of ``109bd53``, with the partitions' netlists and placement parasitics
+from their global-route databases (clock trees in place) and the top's synthesized netlist, at TT::
+
+    power crux_sched 4.3539 33.6503 12.94
+    power crux_merge 1.4073 10.6918 13.16
+    power crux_pmu 2.1976 2.2628 97.12
+    power total 7.9588 46.6049 17.08
+    power FAIL total 17.08
+
+(idle mW, full mW, ratio %). The first measurement, on the placed netlists before the front-end and top gates,
+read 47.8%. The top's own cells draw the same in both windows, because neither window uses the register bus and
+the timestamp runs in both.
 
 Not run
 -------
