@@ -87,12 +87,12 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
    * - ``route-r1``
      - ``93c91eb``
      - ``crux_sched``
-     - global route (detailed route running)
-     - -26.4
-     - -57.5
-     - 11.5
+     - detailed route (ECO running)
+     - -36.4 (extracted)
+     - not reported
+     - -8.8 (extracted)
      - 0
-     - 17 after iteration 3
+     - 0
      - not counted
      - 3,389
    * - ``route-r1``
