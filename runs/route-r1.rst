@@ -154,9 +154,22 @@ from their global-route databases (clock trees in place) and the top's synthesiz
 read 47.8%. The top's own cells draw the same in both windows, because neither window uses the register bus and
 the timestamp runs in both.
 
+Own checks on the routed counter partition
+------------------------------------------
+
+On a netlist written from ``crux_sched``'s ``12_route_detail.odb`` (before the ECO), the scan shift simulation
+passed every chain, through the clock tree and the hold buffers, and ``flow/measure.py`` read the same
+utilization as at global route::
+
+    crux_sched chain 21 clock clk length 170 inversions 170 compared 1022 wrong 0 unknown 0 first -1 pass
+    crux_sched gates 48 failed 0 pass
+    crux_sched summary: 22 chains simulated over 1193 shift cycles, pass
+    measure crux_sched utilization_pct 49.87 51 pass
+    measure crux_sched slvt_share_pct 9.21 <=35 pass
+
 Not run
 -------
 
-The ECO, fill, GDS and views of either partition, the whole top, every whole sign-off run, and the own checks on
+The ECO's end, fill, GDS and views of either partition, the whole top, every whole sign-off run, and the own checks on
 final netlists (scan shift, flat timing, idle power, measures on the final database). RTL freeze is not declared,
 since the merge's compare path and idle power may still call for RTL changes.

@@ -30,7 +30,7 @@ The flow now runs every stage to GDS: clock tree with gated-branch balancing, se
 | idle power, profiling off and drained | at most 14% of full load | 17.1% (counter partitions 12.9%, merge 13.2%, top's own cells 97%) on stand-ins: the partitions at global route with their clock trees, the top as synthesized, power at TT | `tests/power`, RTL `109bd53` |
 | insertion delay, skew across the levels, static IR drop, flat timing | see the specification | not measured: the top is not routed | |
 
-What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (16 runs, passing on both revisions at `109bd53`); coverage at every level and mutants within the bars for `crux_pmu` and `crux_sched`; the four-state reset simulation (passes on the RTL at `109bd53` and on the synthesized netlists at `8decfe1`); CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
+What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (16 runs, passing on both revisions at `109bd53`); coverage at every level and mutants within the bars for `crux_pmu` and `crux_sched`; the four-state reset simulation (passes on the RTL at `109bd53` and on the synthesized netlists at `8decfe1`); the scan shift simulation through all 22 chains of the routed counter partition (before its ECO, run `route-r1`); CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
 
 What is open: detailed routing of both partitions (the merge's does not converge yet), the top's layout, every whole sign-off run, the own checks on final netlists (scan shift, flat timing with skew and insertion, idle power, layout measures), the hand-off views, RTL freeze and the outlines for the limits (derived in `runs/route-r1.rst`).
 
