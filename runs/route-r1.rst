@@ -167,6 +167,29 @@ utilization as at global route::
     measure crux_sched utilization_pct 49.87 51 pass
     measure crux_sched slvt_share_pct 9.21 <=35 pass
 
+Sign-off's timing and layout groups on the routed counter partition
+--------------------------------------------------------------------
+
+``signoff run --only timing,layout`` on ``crux_sched``'s ``12_route_detail.odb`` (before the ECO), through a
+scratch configuration that differs from ``signoff/crux_sched.toml`` only in naming that database and no GDS. It
+is not a whole run: function, logic, DRC and LVS were left out. Its verdict was SIGNOFF FAIL::
+
+    FAIL  electrical   11 of 13 items passed, 158 s
+            fail slew/func/FF: 19 pins over; worst _28479_/B 0.3296 ns (at most 0.32), _28480_/A2 0.3295 ns (at most 0.32)
+    FAIL  slack        29 of 36 items passed, 160 s
+            fail setup/func/SS: -0.036415 ns (at least 0), u_window.offset[2]_reg/QN to counts[86]_reg/D; 12 of 7665 endpoints miss, by 0.1348 ns in all
+            fail hold/func/FF: -0.004644 ns (at least 0), scan_in[1] to rec_data[21]_reg/SI; 2 of 7665 endpoints miss, by 0.005951 ns in all
+    PASS  routing      6 of 6 items passed, 218 s
+    PASS  clocks       10 of 10 items passed, 350 s
+    PASS  ir           2 of 2 items passed, 426 s
+    SIGNOFF FAIL crux_sched-routed (not signed off): 12 passed; failed: slack, electrical; not applicable: antenna
+
+Placement, grid, macros, parasitics, corners, exceptions, constrained, sdc and power passed as well. Its figures:
+22,693 placed cells, clock latency 321 ps and skew 44 ps by sign-off's measure, port skew 21 ps, 13.5 mW (10.2 mW
+of it the two SRAMs' Liberty), static drop 0.27% (1.9 mV) against the partition's 1%. The flow's own extraction
+had read the same setup slack (-36.4 ps), so the two agree at this level. The slew misses are 10 ps at FF on
+19 pins, which repair at SS alone does not see; the ECO and the hold stage load FF but do not repair slew there.
+
 Not run
 -------
 

@@ -28,7 +28,8 @@ The flow now runs every stage to GDS: clock tree with gated-branch balancing, se
 | outline | about 2:1, long side north | 365.9 x 156.6 um (2.3:1) | `place-c12`, `b34e3d9` |
 | channels between partitions | at most 12 um | 11.66 um | `place-c12`, `b34e3d9` |
 | idle power, profiling off and drained | at most 14% of full load | 17.1% (counter partitions 12.9%, merge 13.2%, top's own cells 97%) on stand-ins: the partitions at global route with their clock trees, the top as synthesized, power at TT | `tests/power`, RTL `109bd53` |
-| insertion delay, skew across the levels, static IR drop, flat timing | see the specification | not measured: the top is not routed | |
+| static IR drop | 1% in a partition, 2% at the top | `crux_sched` 0.27% (sign-off's ir, routed before the ECO); others not routed | `route-r1`, `93c91eb` |
+| insertion delay, skew across the levels, flat timing | see the specification | not measured: the top is not routed; `crux_sched` alone 321 ps latency and 44 ps skew by sign-off's measure | `route-r1`, `93c91eb` |
 
 What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (16 runs, passing on both revisions at `109bd53`); coverage at every level and mutants within the bars for `crux_pmu` and `crux_sched`; the four-state reset simulation (passes on the RTL at `109bd53` and on the synthesized netlists at `8decfe1`); the scan shift simulation through all 22 chains of the routed counter partition (before its ECO, run `route-r1`); CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
 
