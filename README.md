@@ -24,7 +24,7 @@ The flow now runs every stage to GDS: clock tree with gated-branch balancing, se
 | merge utilization | 53% | 54.1% at global route | `route-r1`, `93c91eb` |
 | scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top) | `place-c12`, `b34e3d9` |
 | SLVT share | at most 35% of cells | 9.2% and 11.8% at global route | `route-r1`, `93c91eb` |
-| clock skew inside a partition | 60 ps of the 100 ps | 87 ps (`crux_sched`) and 101 ps (`crux_merge`) by `report_clock_skew` at SS, the derates included | `route-r1`, `952a3da` |
+| clock skew inside a partition | 60 ps of the 100 ps | `crux_sched` 44 ps by sign-off's measure, routed; 87 ps (`crux_sched`) and 101 ps (`crux_merge`) by `report_clock_skew` after the tree, the derates included | `route-r1`, `93c91eb` |
 | outline | about 2:1, long side north | 365.9 x 156.6 um (2.3:1) | `place-c12`, `b34e3d9` |
 | channels between partitions | at most 12 um | 11.66 um | `place-c12`, `b34e3d9` |
 | idle power, profiling off and drained | at most 14% of full load | 17.1% (counter partitions 12.9%, merge 13.2%, top's own cells 97%) on stand-ins: the partitions at global route with their clock trees, the top as synthesized, power at TT | `tests/power`, RTL `109bd53` |
