@@ -8,7 +8,7 @@ The placed top, base revision (run `place-c12`, commit `b34e3d9`): the four coun
 
 ## Status
 
-The flow now runs every stage to GDS: clock tree with gated-branch balancing, setup repair at SS, hold repair at SS and FF, global and detailed route, an ECO stage on the routed database, fill, GDS and the partitions' timing views one corner a session. The first pass through it (run `route-r1`, RTL of commit `109bd53`) routed `crux_sched` in detail without a violation, and its ECO was still routing when this was written; `crux_merge` went through global route, and its detailed route was stopped after its first iteration left 19,239 violations. The top has not been built past synthesis, since it needs the routed partitions' views, and no whole sign-off run has been made. No level is signed off, and the open items stand in `signoff/pending`.
+The flow now runs every stage to GDS: clock tree with gated-branch balancing, setup repair at SS, hold repair at SS and FF, global and detailed route, an ECO stage on the routed database, fill, GDS and the partitions' timing views one corner a session. The first pass through it (run `route-r1`, RTL of commit `109bd53`) routed `crux_sched` in detail without a violation, and its ECO was stopped at the end of the session in its own detailed route (415 violations left after two iterations); `crux_merge` went through global route, and its detailed route was stopped after its first iteration left 19,239 violations. The top has not been built past synthesis, since it needs the routed partitions' views, and no whole sign-off run has been made. No level is signed off, and the open items stand in `signoff/pending`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The flow now runs every stage to GDS: clock tree with gated-branch balancing, se
 | trace throughput, every source backlogged | 1 record per cycle | 1.0 base; 0.9992 final (open, cause not found) | bench `workload`, `109bd53` |
 | drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `109bd53` |
 | capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `109bd53` |
-| placed cells, all levels | about 117,000 | not counted on a routed design yet; 132,801 at placement before the clock tree, and hold repair then added 2,377 buffers to each counter partition and 5,157 to the merge | `place-c12`, `route-r1` |
+| placed cells, all levels | about 117,000 | not counted over a routed design yet; `crux_sched` routed places 22,693 (sign-off's count); 132,801 in all at placement before the clock tree, and hold repair then added 2,377 buffers to each counter partition and 5,157 to the merge | `place-c12`, `route-r1` |
 | counter partition utilization | 51% | 49.9% at global route | `route-r1`, `93c91eb` |
 | merge utilization | 53% | 54.1% at global route | `route-r1`, `93c91eb` |
 | scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top) | `place-c12`, `b34e3d9` |
@@ -31,9 +31,9 @@ The flow now runs every stage to GDS: clock tree with gated-branch balancing, se
 | static IR drop | 1% in a partition, 2% at the top | `crux_sched` 0.27% (sign-off's ir, routed before the ECO); others not routed | `route-r1`, `93c91eb` |
 | insertion delay, skew across the levels, flat timing | see the specification | not measured: the top is not routed; `crux_sched` alone 321 ps latency and 44 ps skew by sign-off's measure | `route-r1`, `93c91eb` |
 
-What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (16 runs, passing on both revisions at `109bd53`); coverage at every level and mutants within the bars for `crux_pmu` and `crux_sched`; the four-state reset simulation (passes on the RTL at `109bd53` and on the synthesized netlists at `8decfe1`); the scan shift simulation through all 22 chains of the routed counter partition (before its ECO, run `route-r1`); CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
+What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (16 of 16 sign-off items on both revisions at `109bd53`); coverage at every level and mutants within the bars for `crux_pmu` and `crux_sched`; the four-state reset simulation (passes on the RTL at `109bd53` and on the synthesized netlists at `8decfe1`); the scan shift simulation through all 22 chains of the routed counter partition (before its ECO, run `route-r1`); CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
 
-What is open: detailed routing of both partitions (the merge's does not converge yet), the top's layout, every whole sign-off run, the own checks on final netlists (scan shift, flat timing with skew and insertion, idle power, layout measures), the hand-off views, RTL freeze and the outlines for the limits (derived in `runs/route-r1.rst`).
+What is open: the counter partition's ECO, fill, GDS and views; the merge's detailed route, which does not converge yet; the top's layout, every whole sign-off run, the own checks on final netlists (scan shift, flat timing with skew and insertion, idle power, layout measures), the hand-off views, RTL freeze and the outlines for the limits (derived in `runs/route-r1.rst`).
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
