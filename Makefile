@@ -68,6 +68,9 @@ eco.corners := SS FF
 route_detail.threads := 8
 eco.threads := 8
 
+# Scripts that a stage runs besides its own
+eco.scripts := flow/extract.tcl
+
 # RTL of a level, from its design JSON, unless FILES is given
 files = $(if $(FILES),$(FILES),$(shell $(PYTHON) flow/design_files.py designs/$(1).json $(REV)))
 
@@ -112,7 +115,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 # OpenROAD stages
 define openroad_stage
 $(BUILD)/%/$($(1).file:.odb=.inputs): $(BUILD)/%/$($(1).input) $$$$(call view_files,$$$$*) FORCE
-	@$(PYTHON) flow/stamp.py $$@ flow/$(1).tcl $(if $(filter eco,$(1)),flow/extract.tcl) $(FLOW_COMMON) "flow/levels/$$*.tcl#$($(1).sections)" constraints/$$*.func.sdc \
+	@$(PYTHON) flow/stamp.py $$@ flow/$(1).tcl $($(1).scripts) $(FLOW_COMMON) "flow/levels/$$*.tcl#$($(1).sections)" constraints/$$*.func.sdc \
 		$$< $$(call view_files,$$*) "=$(OPENROAD_VERSION)" $(if $($(1).corners),"=corners $($(1).corners)")
 
 $(BUILD)/%/$($(1).file): $(BUILD)/%/$($(1).file:.odb=.inputs)

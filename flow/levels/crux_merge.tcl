@@ -62,7 +62,8 @@ set clock_cluster_diameter 20
 set clock_branch_tolerance 15
 set clock_branch_rounds 4
 set hold_margin 10
-# Setup repair after the tree stops after this many endpoint iterations, about 10 minutes on the merge.
+# Bound on repair_timing's -max_iterations after the tree. The merge still ran 1,123 iterations under it, in
+# about 10 minutes, so it bounds less than its name says.
 set setup_repair_iterations 400
 
 # Routing
