@@ -6,10 +6,13 @@ set abc_delay_ps 700
 set blackboxes {}
 
 # Floorplan
-# The width is a multiple of 0.432 um (site and M5 pitch), so the copy at the top keeps its pins on track.
-# The staging SRAMs face each other across the middle of the south edge, where the trace pins and the output
-# stage sit.
-set die_width 88.56
+# The width is a multiple of 0.432 um (site and M5 pitch), so the copy at the top keeps its pins on track, and
+# gives 53% utilization at global route (run route-r1). The staging SRAMs face each other across the middle of
+# the south edge, where the trace pins and the output stage sit.
+# The record inputs spread over most of the side edges: packed into 36 um of each edge, their queues and the
+# hold buffers in front of them filled the edge to 90-104% and the first pass of detailed routing left 19,239
+# violations there (run route-r1).
+set die_width 90.288
 set rows 489
 set core_area [list 0.432 0.54 [expr {$die_width - 0.432}] [expr {0.54 + $rows * $row_height}]]
 set die_area [list 0 0 $die_width [expr {[lindex $core_area 3] + 0.54}]]
@@ -26,10 +29,10 @@ set pin_groups [list \
   north 1.0 [expr {$die_width - 1.0}] M5 {scan_out*} \
   south $middle $middle M5 {clk} \
   south [expr {$middle - $sram_gap / 2 + 0.5}] [expr {$middle + $sram_gap / 2 - 0.5}] M5 {trace_*} \
-  west 1.0 20.0 M4 {reg_* ts_value* rst_n} \
-  west 24.0 60.0 M4 {src0_* src1_*} \
-  east 1.0 20.0 M4 {shared_event* scan_en} \
-  east 24.0 60.0 M4 {src2_* src3_*}]
+  west 1.0 22.0 M4 {reg_* ts_value* rst_n} \
+  west 24.0 120.0 M4 {src0_* src1_*} \
+  east 1.0 22.0 M4 {shared_event* scan_en} \
+  east 24.0 120.0 M4 {src2_* src3_*}]
 
 # Power grid and routing
 set supply_pin_layers M6

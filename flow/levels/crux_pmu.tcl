@@ -11,7 +11,7 @@ set blackboxes {crux_sched crux_merge}
 # stay on the top's tracks. The south strip carries every horizontal route of the top, and the north strip holds
 # only the port buffers.
 set sched_width 56.592
-set merge_width 88.56
+set merge_width 90.288
 set partition_height 133.11
 set channel 11.664
 set margin 2.16
