@@ -2,5 +2,5 @@ design = "designs/crux_sched.json"
 
 [files]
 synth = "build/base/crux_sched/1_synth.v"
-odb = "build/base/crux_sched/12_final.odb"
+odb = "build/base/crux_sched/14_final.odb"
 gds = "build/base/crux_sched/final/crux_sched.gds"
