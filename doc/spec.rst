@@ -113,6 +113,8 @@ Clock gates are all instances of ``crux_clock_gate``, which holds one ``ICGx1_AS
      - the enable of the port cycle 1 or 2 cycles back, or reset
    * - shared-event register at the top
      - ``CTRL.ENABLE``, or reset
+   * - timestamp delay line at the top
+     - ``STATUS.DRAINED`` clear, or reset
    * - ``TIME_LO`` staging and ``TIME_HI`` hold registers
      - an access to ``TIME_LO``, or reset
    * - global read data stages
@@ -128,7 +130,11 @@ The front-end gate follows an event through its stages. An ICG's latch takes its
 
 The merge's shared-unit events are registered once at the top, so the input and select edges of port cycle c are c+2 and c+3, and its gate needs the copy's delays by 1 and 2 cycles only.
 
-The top's shared-event register takes port cycle c at edge c+1. ``CTRL.ENABLE`` holds the enable of port cycle c during cycle c, so it is used directly as that gate's enable, and every port cycle that can be counted is registered. While profiling is off the register holds its last value, and the merge's input gate is closed as well. The top's other gates follow the register bus, so they open only around an access. The timestamp counter and its delay to the partitions are never gated, because software reads ``TIME`` while profiling is off and the partitions need the timestamp at the enable.
+The top's shared-event register takes port cycle c at edge c+1. ``CTRL.ENABLE`` holds the enable of port cycle c during cycle c, so it is used directly as that gate's enable, and every port cycle that can be counted is registered. While profiling is off the register holds its last value, and the merge's input gate is closed as well. The timestamp counter itself is never gated, because software reads ``TIME`` while profiling is off. The top's other gates follow the register bus, so they open only around an access.
+
+The timestamp's delay line feeds only the pick stages of the partitions and of the merge's shared source, so it is clocked only while ``STATUS.DRAINED`` is clear, that is, while ``CTRL.ENABLE`` or one of its four delays is set or the drain flag is clear. When ``CTRL.ENABLE`` is set at edge 100, the gate's latch is open for edges 101, 102 and 103, and ``ts_value`` carries the counter of cycle 100 during cycle 103. The partitions' enable copies delayed by 3 cycles are set at edge 103 as well, which opens the record paths for edge 104, the first edge at which a pick stage registers the timestamp. The gate therefore opens with no cycle to spare, and it must not be moved later. The drain flag falls 5 cycles after the enable, and the four delays of ``CTRL.ENABLE`` bridge that gap for an enable shorter than 5 cycles. At the end of a drain the line runs until the partitions see the drain flag, so every null and sample of the drain carries a fresh timestamp. While the gate is closed, ``ts_value`` holds its last value, and a write to ``TIME_HI`` reaches it only when the next enable refills the line.
+
+An assertion at the top checks the rule. At every edge where the count stage is enabled or the drain flag of the top or of the merge is clear, ``ts_value`` must equal the counter of 3 cycles before.
 
 Every enable includes the local reset, so that a synchronous reset reaches the registers behind a gate that the reset itself would close. The reset pipeline below counts that stage.
 

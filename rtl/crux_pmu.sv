@@ -207,9 +207,20 @@ module crux_pmu (
     .rst_n     (core_rst_n),
     .load      (time_load),
     .load_value(time_load_value),
+    .enable    (ctrl_enable),
+    .drained   (reg_drained),
+    .scan_en   (scan_en),
     .time_value(time_value),
     .ts_value  (ts_value)
   );
+
+  // Stale timestamp check
+  // The pick stages use ts_value while the count stage is enabled (CTRL.ENABLE 3 cycles back) or
+  // a drain flag is clear. The delay line's gate must have refilled it by then.
+  timestamp_fresh: assert property (
+    @(posedge clk) disable iff (!core_rst_n)
+    ($past(ctrl_enable, 3) || !reg_drained || !merge_drained) |-> ts_value == $past(time_value, 3)
+  ) else $error("ts_value is not the timestamp of 3 cycles before");
 
   // Shared events get the partitions' north-edge register here, so the merge's count stage
   // lines up with the schedulers' (port, top, merge input, select, count). This register takes
