@@ -75,7 +75,13 @@ eco.scripts := flow/extract.tcl
 files = $(if $(FILES),$(FILES),$(shell $(PYTHON) flow/design_files.py designs/$(1).json $(REV)))
 
 # Views of the partitions that the top reads
-views = $(if $(filter crux_pmu,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)))
+# A partition's views come from its final database unless PARTITION.views_from = route_global, which takes them
+# from its global-route database with placement parasitics, so that the top can be laid out while the
+# partition's detailed route runs. Its abstract is the same, and its clock insertion reads about 20 ps higher.
+crux_sched.views_from ?= final
+crux_merge.views_from ?= final
+view_dir = $(BUILD)/$(1)/views$(if $(filter route_global,$($(1).views_from)),/route_global)
+views = $(if $(filter crux_pmu,$(1)),$(foreach partition,$(PARTITIONS),$(call view_dir,$(partition))/$(partition)))
 view_files = $(foreach view,$(call views,$(1)),$(view).lef $(foreach corner,$(CORNERS_ALL),$(view).$(corner).lib))
 
 # Tool identities count as inputs
@@ -143,27 +149,35 @@ $(BUILD)/%/reports/place.rpt: $(BUILD)/%/reports/place.inputs
 		|| { tail -20 $(BUILD)/$*/logs/report.log; exit 1; }
 	@grep -A14 "^Summary" $@
 
-# Abstract and timing views of a partition, from its routed database, one corner a session
+# Abstract and timing views of a partition, one corner a session
 # With several corners loaded, the fast view would take the slow corner's clock-to-output and hide hold misses at
 # the top.
+final.view_input = 14_final.odb
+final.view_dir = views
+route_global.view_input = 11_route_global.odb
+route_global.view_dir = views/route_global
+
 define partition_views
-$(BUILD)/$(1)/views/$(2).inputs: $(BUILD)/$(1)/14_final.odb FORCE
+$(BUILD)/$(1)/$($(3).view_dir)/$(2).inputs: $(BUILD)/$(1)/$($(3).view_input) FORCE
 	@mkdir -p $$(@D)
 	@$(PYTHON) flow/stamp.py $$@ flow/views.tcl $(FLOW_COMMON) "flow/levels/$(1).tcl#$(views.sections)" constraints/$(1).func.sdc \
-		$$< $(BUILD)/$(1)/final/$(1).spef "=$(OPENROAD_VERSION)"
+		$$< $(if $(filter final,$(3)),$(BUILD)/$(1)/final/$(1).spef) "=$(OPENROAD_VERSION)"
 
-$(BUILD)/$(1)/views/$(1).$(2).lib: $(BUILD)/$(1)/views/$(2).inputs
-	@echo "views $(1) $(2) ($(REV))"
-	@env FLOW_DIR=flow LEVEL=$(1) OUT=$(BUILD)/$(1) INPUT=$(BUILD)/$(1)/14_final.odb SDC=constraints/$(1).func.sdc \
+$(BUILD)/$(1)/$($(3).view_dir)/$(1).$(2).lib: $(BUILD)/$(1)/$($(3).view_dir)/$(2).inputs
+	@echo "views $(1) $(2) from $(3) ($(REV))"
+	@env FLOW_DIR=flow LEVEL=$(1) OUT=$(BUILD)/$(1) INPUT=$(BUILD)/$(1)/$($(3).view_input) SDC=constraints/$(1).func.sdc \
+		VIEW_DIR=$(BUILD)/$(1)/$($(3).view_dir) SPEF=$(if $(filter final,$(3)),$(BUILD)/$(1)/final/$(1).spef) \
 		VIEWS= THREADS=$(THREADS) CORNERS=$(2) \
-		openroad -no_init -exit flow/views.tcl > $(BUILD)/$(1)/logs/views_$(2).log 2>&1 \
-		|| { tail -20 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
+		openroad -no_init -exit flow/views.tcl > $(BUILD)/$(1)/logs/views_$(3)_$(2).log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/views_$(3)_$(2).log; exit 1; }
+
 endef
-$(foreach partition,$(PARTITIONS),$(foreach corner,$(CORNERS_ALL),$(eval $(call partition_views,$(partition),$(corner)))))
+$(foreach partition,$(PARTITIONS),$(foreach corner,$(CORNERS_ALL),$(foreach source,final route_global,\
+	$(eval $(call partition_views,$(partition),$(corner),$(source))))))
 
 define partition_abstract
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).SS.lib ;
-
+$(foreach source,final route_global,$(BUILD)/$(1)/$($(source).view_dir)/$(1).lef: $(BUILD)/$(1)/$($(source).view_dir)/$(1).SS.lib ;
+)
 views-$(1): $(foreach corner,$(CORNERS_ALL),$(BUILD)/$(1)/views/$(1).$(corner).lib)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_abstract,$(partition))))
