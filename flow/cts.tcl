@@ -82,9 +82,62 @@ for {set round 1} {$round <= $clock_branch_rounds} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Clocks timed together
+# A level's clocks share their zero and are timed as synchronous, but the tree builder balances each alone. At the
+# top, core_clk's registers follow the partitions' insertion delay and axi_clk's do not, and the handshake between
+# them missed hold by 420 ps. A clock whose registers' mean latency lies more than clock_branch_tolerance below the
+# latest clock's gets a chain of buffers between its port and its tree: one buffer to measure a buffer's delay,
+# then as many as the rest needs.
+proc clock_means {} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set all {}
+    dict for {pin corners} $pins {
+      lappend all [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  }
+  return $means
+}
+
+if {[llength [all_clocks]] > 1} {
+  set means [clock_means]
+  set reference [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+  set steps {}
+  for {set round 1} {$round <= $clock_branch_rounds} {incr round} {
+    set added {}
+    dict for {clock mean} $means {
+      set deficit [expr {[dict get $means $reference] - $mean}]
+      if {$clock eq $reference || $deficit <= $clock_branch_tolerance} continue
+      set count [expr {[dict exists $steps $clock] ? max(1, int($deficit / [dict get $steps $clock])) : 1}]
+      set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+      set net [[[$block findBTerm $port] getNet] getName]
+      puts [format "clock %s %.1f ps early, %d buffers at its root, round %d" $clock $deficit $count $round]
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        incr inserted
+        insert_buffer -buffer_cell $branch_buffer -net $net \
+          -buffer_name clock_root_delay_$inserted -net_name clock_root_net_$inserted
+      }
+      dict set added $clock $count
+    }
+    if {![dict size $added]} {
+      break
+    }
+    estimate_parasitics -placement
+    set before $means
+    set means [clock_means]
+    dict for {clock count} $added {
+      set gained [expr {[dict get $means $clock] - [dict get $before $clock]}]
+      if {$gained > 0} {
+        dict set steps $clock [expr {$gained / $count}]
+      }
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
-report_clock_skew
+# A second report_clock_skew stops the top with an assertion inside OpenSTA, so only latency is reported here.
 report_clock_latency
 
 # Setup repair against the tree
