@@ -216,9 +216,10 @@ module crux_pmu (
 
   // Stale timestamp check
   // The pick stages use ts_value while the count stage is enabled (CTRL.ENABLE 3 cycles back) or
-  // a drain flag is clear. The delay line's gate must have refilled it by then.
+  // a drain flag is clear. The delay line's gate must have refilled it by then. The reset port
+  // holds the check off as well, since the reset pipeline's own registers start unknown.
   timestamp_fresh: assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!rst_n || !core_rst_n)
     ($past(ctrl_enable, 3) || !reg_drained || !merge_drained) |-> ts_value == $past(time_value, 3)
   ) else $error("ts_value is not the timestamp of 3 cycles before");
 
