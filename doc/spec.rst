@@ -518,15 +518,15 @@ tracks.
      - 5,016
      - 5,243 (47.6%)
      - 53%
-     - 11,017
-     - 88.560 x 133.11
+     - 11,245
+     - 90.288 x 133.11
    * - ``crux_merge`` final
      - 34,807
      - 4,606
      - 5,043
      - about 5,271
      - 56%
-     - 11,017
+     - 11,245
      - same outline
    * - ``crux_pmu``, own cells
      - 1,993
@@ -535,7 +535,7 @@ tracks.
      - 657
      -
      -
-     - 365.904 x 156.60
+     - 367.632 x 156.60
 
 Scan adds 0.073 um2 for each flop (``DFFHQNx1`` at 0.292 um2 against ``SDFHx1`` at 0.365 um2), and taps about 35
 um2 in a counter partition. Placement with its timing repair grew the counter partition by 1.9% over the scan
@@ -547,14 +547,15 @@ The final revision binds the counter partition. Its scan netlist is 8.7% larger 
 growth it places at about 3,378 um2 and needs 3,378 x 1.10 / 0.55 = 6,755 um2 of free core, against 6,704 for the
 base at 51%. With the two SRAMs (562 um2) that is a core of 55.4 x 132.03 um, and the die is 56.592 um wide
 (131 x 0.432). The base then sits at 50.3% and the final at 54.7% after growth. The merge's base binds instead
-(5,243 x 1.10 / 0.53 = 10,882 um2 against 10,352 for the final at 56%), which gives 88.560 um, and the final
-revision sits at 52.6% there.
+(5,243 x 1.10 / 0.53 = 10,882 um2 against 10,352 for the final at 56%), which gave the first outline, 88.560
+um wide.
 
 The first routed pass (run ``route-r1``) measured the growth. At global route the counter partition stood at
 49.9% (9% over its placed area, with 2,377 hold buffers) and the merge at 54.1% (14%, with 5,157 hold buffers).
-The merge's growth is larger than the 10% allowed, and its first detailed-route
-iteration did not converge well at that density, so its outline is the first to revisit. The outlines that the
-sized utilizations give from these areas are in that run's record.
+The merge's growth is larger than the 10% allowed, so its outline was widened to the 90.288 um that 53% gives
+from that area, and it stood at 52.8% at global route in run ``route-r2``. The counter partition keeps its
+outline, and 51% from its routed area would make it 55.728 um wide. The outlines that the sized utilizations
+give are in the record of run ``route-r1``.
 
 The top's placed cells (10,068) are 536 scan flops, 1,260 port buffers, 1,569 other cells and 6,703 taps and end
 caps. Most of the last sit at the ends of the short rows in the channels and the 2.16 um margins beside the
@@ -564,7 +565,7 @@ The plan's outlines (53 x 133 and 49 x 133 um) were sized for 22,000 and 19,000 
 synthesizes to 20,520 cells at ``COUNTERS_PER_SCHED`` = 12. An earlier version of the RTL gave 25,674 at 16 and
 34,908 at 24, about 1,190 cells a counter. The merge synthesizes to 34,454. The five partitions and the top's own
 1,993 cells make 118,527 against the planned 117,000, with the merge 81% over its plan and the top's own logic
-80% under it. The top's die is 365.904 x 156.60 um against the plan's 314 x 157, and three quarters of the
+80% under it. The top's die is 367.632 x 156.60 um against the plan's 314 x 157, and three quarters of the
 difference is the merge's width.
 
 Scan chains
