@@ -220,7 +220,7 @@ module crux_pmu (
   // holds the check off as well, since the reset pipeline's own registers start unknown.
   timestamp_fresh: assert property (
     @(posedge clk) disable iff (!rst_n || !core_rst_n)
-    ($past(ctrl_enable, 3) || !reg_drained || !merge_drained) |-> ts_value == $past(time_value, 3)
+    !($past(ctrl_enable, 3) || !reg_drained || !merge_drained) || ts_value == $past(time_value, 3)
   ) else $error("ts_value is not the timestamp of 3 cycles before");
 
   // Shared events get the partitions' north-edge register here, so the merge's count stage

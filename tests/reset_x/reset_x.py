@@ -40,7 +40,9 @@ def simulate(name, sources, out, timeout):
             print(f"{name} error: {source} is missing")
             return 1
     compile_log = out / "compile.log"
-    command = ["iverilog", "-g2012", "-o", str(out / "reset_x.vvp"), "-s", "reset_x_tb"] + [str(s) for s in sources]
+    # Icarus parses the RTL's concurrent assertions but cannot run them, so it skips them; the bench runs them.
+    command = ["iverilog", "-g2012", "-gsupported-assertions", "-o", str(out / "reset_x.vvp"), "-s", "reset_x_tb"] + \
+        [str(s) for s in sources]
     print(f"{name}: compiling {len(sources)} files", flush=True)
     with open(compile_log, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout, cwd=out)
