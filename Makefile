@@ -320,8 +320,12 @@ SIGNOFF_JOBS ?= 8
 
 routed: $(foreach level,$(LEVELS),gds-$(level))
 
+# After a change that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv, which is
+# committed with the run.
+SIGNOFF_RECORD ?=
+
 signoff-%: gds-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff: routed
 	status=0; \
