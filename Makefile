@@ -119,6 +119,8 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	@grep -E "^ +[0-9]+ +[0-9.E+-]+ +cells$$" $(@D)/synth_stat.txt | head -1
 
 # OpenROAD stages
+# Each checkpoint is touched when its stage ends, since the ECO passes an untouched database on as a copy, which
+# keeps the old date, and make would then run the ECO again.
 define openroad_stage
 $(BUILD)/%/$($(1).file:.odb=.inputs): $(BUILD)/%/$($(1).input) $$$$(call view_files,$$$$*) FORCE
 	@$(PYTHON) flow/stamp.py $$@ flow/$(1).tcl $($(1).scripts) $(FLOW_COMMON) "flow/levels/$$*.tcl#$($(1).sections)" constraints/$$*.func.sdc \
@@ -132,6 +134,7 @@ $(BUILD)/%/$($(1).file): $(BUILD)/%/$($(1).file:.odb=.inputs)
 		CORNERS="$(if $($(1).corners),$($(1).corners),SS)" \
 		openroad -no_init -exit flow/$(1).tcl > $$(@D)/logs/$(1).log 2>&1 \
 		|| { grep -v "ODB-0227\|ODB-0394" $$(@D)/logs/$(1).log | tail -20; exit 1; }
+	@touch $$@
 endef
 .SECONDEXPANSION:
 $(foreach stage,$(STAGES),$(eval $(call openroad_stage,$(stage))))
