@@ -32,6 +32,9 @@ The counter and merge partitions are hardened once each, and the top places four
 
 Two revisions share every file but one. The base revision is built from ``rtl/crux_rev_base_pkg.sv`` and the final revision from ``rtl/crux_rev_final_pkg.sv``. Both declare the package ``crux_rev_pkg``, and a design's file list names one of them. No module takes a parameter from above and no ``ifdef`` is used. The final revision adds the slot-mask lookup to each counter's match, the slot field of the record, the slot check at the pick and the PC invalidation on a slot change.
 
+The RTL of both revisions is frozen at commit ``329af9a``. An RTL change after it needs a reason from a report,
+a review finding or a failing test, named in its commit.
+
 ``COUNTERS_PER_SCHED`` in ``crux_pkg`` sets the counters of each scheduler source. It may lie between 12 and 24, and the record's 5-bit counter field, the address map and the pick are written for any value in that range. It is set to 12, the value that comes nearest the planned 117,000 placed cells (see Size).
 
 Size

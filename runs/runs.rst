@@ -87,7 +87,7 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
    * - ``route-r1``
      - ``93c91eb``
      - ``crux_sched``
-     - detailed route (ECO running)
+     - detailed route (its ECO ended after the record, with no violation)
      - -36.4 (extracted)
      - not reported
      - -8.8 (extracted)
@@ -107,4 +107,38 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - not counted
      - 5,957
 
-Records: ``place-c16.rst``, ``place-c12.rst`` and ``route-r1.rst``.
+   * - ``route-r2``
+     - ``7018ea6``
+     - ``crux_sched``
+     - GDS, whole sign-off
+     - +2.7 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 22,699
+     - 3,349
+   * - ``route-r2``
+     - ``b0621ae``
+     - ``crux_merge``
+     - GDS, whole sign-off
+     - -119.9 (sign-off)
+     - -17,716 (flow)
+     - -11.5 (sign-off, FF)
+     - 0
+     - 0
+     - 42,136
+     - 5,873
+   * - ``route-r2``
+     - ``f9fda84``
+     - ``crux_pmu``
+     - GDS, whole sign-off
+     - -31.1 (sign-off)
+     - -31.1 (sign-off)
+     - -6.2 (sign-off, FF)
+     - 0
+     - 0
+     - 4,591 (own)
+     - not counted
+
+Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst`` and ``route-r2.rst``.

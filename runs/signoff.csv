@@ -1,0 +1,31 @@
+name,figure,value
+crux_merge-base,bench_capture_latency_cycles,2
+crux_merge-base,bench_drain_cycles_per_counter,1
+crux_merge-base,bench_trace_records_per_cycle,1
+crux_merge-base,cell_area_um2,5872.5
+crux_merge-base,core_area_um2,11806.7
+crux_merge-base,die_area_um2,12018.2
+crux_merge-base,excepted_endpoints,0
+crux_merge-base,exceptions,2
+crux_merge-base,hold_slack_ns,-0.011546
+crux_merge-base,period_ns,0.888889
+crux_merge-base,power_mw,14.421
+crux_merge-base,setup_slack_ns,-0.119923
+crux_merge-base,synth_cells,34326
+crux_merge-base,timed_endpoints,24688
+crux_merge-base,wire_length_um,362606
+crux_sched-base,bench_capture_latency_cycles,2
+crux_sched-base,bench_drain_cycles_per_counter,1
+crux_sched-base,bench_trace_records_per_cycle,1
+crux_sched-base,cell_area_um2,3348.87
+crux_sched-base,core_area_um2,7357.77
+crux_sched-base,die_area_um2,7532.96
+crux_sched-base,excepted_endpoints,0
+crux_sched-base,exceptions,2
+crux_sched-base,hold_slack_ns,0.003581
+crux_sched-base,period_ns,0.888889
+crux_sched-base,power_mw,13.4908
+crux_sched-base,setup_slack_ns,0.002739
+crux_sched-base,synth_cells,20535
+crux_sched-base,timed_endpoints,15700
+crux_sched-base,wire_length_um,153560

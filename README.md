@@ -2,49 +2,54 @@
 
 Crux-PMU is the performance monitor and PC sampler of one GPU shader cluster. Four counter partitions (`crux_sched`, one per warp scheduler, hardened once and placed four times) count scheduler events and take a sample of a warp's PC and stall reason when a counter overflows. A merge partition (`crux_merge`) adds 24 shared-unit counters, merges the five sample streams in timestamp order and sends one 128-bit record per cycle to the trace port. The top (`crux_pmu`) holds the AXI4-Lite register file, the timestamp and the event pipelines. The design is in SystemVerilog and is built for ASAP7 at 1.125 GHz with our own Yosys and OpenROAD flow, in two revisions: base, and final with context filtering.
 
-![Placed top level](doc/img/crux_pmu_placed.png)
+![Routed top level](doc/img/crux_pmu_routed.png)
 
-The placed top, base revision (run `place-c12`, commit `b34e3d9`): the four counter partitions and the merge stand along the north edge, each with its SRAMs at its south edge, and the top's own logic lies in the south strip. Flops are red, logic blue, buffers green, clock gates yellow and SRAMs dark grey. The picture is drawn by `flow/picture.py`.
+The routed top, base revision (run `route-r2`): the four counter partitions and the merge stand along the north edge, each with its SRAMs at its south edge, and the top's own logic lies in the south strip. Flops are red, logic blue, buffers green, clock gates yellow, SRAMs dark grey and fill light grey. The picture is drawn by `flow/picture.py` from the final databases.
 
 ## Status
 
-The flow now runs every stage to GDS: clock tree with gated-branch balancing, setup repair at SS, hold repair at SS and FF, global and detailed route, an ECO stage on the routed database, fill, GDS and the partitions' timing views one corner a session. The first pass through it (run `route-r1`, RTL of commit `109bd53`) routed `crux_sched` in detail without a violation, and its ECO was stopped at the end of the session in its own detailed route (415 violations left after two iterations); `crux_merge` went through global route, and its detailed route was stopped after its first iteration left 19,239 violations. The top has not been built past synthesis, since it needs the routed partitions' views, and no whole sign-off run has been made. No level is signed off, and the open items stand in `signoff/pending`.
+RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The last changes before it each answered a run: the timestamp's delay line is gated once the drain is complete (idle power, run `route-r1`), and the timestamp check waits for the reset port (gate-level simulation in this run's whole sign-off).
+
+The second layout pass (run `route-r2`, flow of commits `7018ea6` to `f9fda84`) took every level to a routed database, GDS and a whole `signoff run`, in both modes and at SS and FF with extracted parasitics. The counter partition's run ended in SIGNOFF FAIL with 25 checks passed (gate-level simulation and FF slew failed), and the merge's in SIGNOFF FAIL with 21 passed (setup, hold, slew, clock slew, gate-level simulation and two listed-pin items failed). The top's run was stopped at the landing with its DRC a fifth done and its mutants running; of the checks that ended, 19 passed and slack, IR drop on VSS, gate-level simulation, structure and crossings failed, so its verdict is FAIL in any case. No level is signed off, and every failing item stands in `signoff/pending` with its figure. The record is `runs/route-r2.rst`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` routed and extracted -36.4 ps (12 endpoints); `crux_merge` -128.5 ps at global route (routing estimates); top not built | `route-r1`, `d32f516` |
-| hold at SS and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` routed and extracted -8.8 ps (6 endpoints); `crux_merge` +11.3 ps at global route | `route-r1`, `d32f516` |
-| detailed route | no violation | `crux_sched` 0 after 5 iterations; `crux_merge` 19,239 after its first, stopped | `route-r1`, `93c91eb` |
-| global route overflow | none | 0 at both partitions (M3 at 48% and 61%) | `route-r1`, `93c91eb` |
-| trace throughput, every source backlogged | 1 record per cycle | 1.0 base; 0.9992 final (open, cause not found) | bench `workload`, `109bd53` |
-| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `109bd53` |
-| capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `109bd53` |
-| placed cells, all levels | about 117,000 | not counted over a routed design yet; `crux_sched` routed places 22,693 (sign-off's count); 132,801 in all at placement before the clock tree, and hold repair then added 2,377 buffers to each counter partition and 5,157 to the merge | `place-c12`, `route-r1` |
-| counter partition utilization | 51% | 49.9% at global route | `route-r1`, `93c91eb` |
-| merge utilization | 53% | 54.1% at global route | `route-r1`, `93c91eb` |
-| scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top) | `place-c12`, `b34e3d9` |
-| SLVT share | at most 35% of cells | 9.2% and 11.8% at global route | `route-r1`, `93c91eb` |
-| clock skew inside a partition | 60 ps of the 100 ps | `crux_sched` 44 ps by sign-off's measure, routed; 87 ps (`crux_sched`) and 101 ps (`crux_merge`) by `report_clock_skew` after the tree, the derates included | `route-r1`, `93c91eb` |
-| outline | about 2:1, long side north | 365.9 x 156.6 um (2.3:1) | `place-c12`, `b34e3d9` |
-| channels between partitions | at most 12 um | 11.66 um | `place-c12`, `b34e3d9` |
-| idle power, profiling off and drained | at most 14% of full load | 17.1% (counter partitions 12.9%, merge 13.2%, top's own cells 97%) on stand-ins: the partitions at global route with their clock trees, the top as synthesized, power at TT | `tests/power`, RTL `109bd53` |
-| static IR drop | 1% in a partition, 2% at the top | `crux_sched` 0.27% (sign-off's ir, routed before the ECO); others not routed | `route-r1`, `93c91eb` |
-| insertion delay, skew across the levels, flat timing | see the specification | not measured: the top is not routed; `crux_sched` alone 321 ps latency and 44 ps skew by sign-off's measure | `route-r1`, `93c91eb` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` +2.7 ps; `crux_merge` -119.9 ps (637 endpoints, the compare path); top -31.1 ps (`trace_ready` into the merge's pin, one endpoint); flat across the levels -120.2 ps | sign-off and `flow/flat_timing.py`, `route-r2` |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` +3.6 ps; `crux_merge` -11.5 ps at FF (7 endpoints); top -6.2 ps at FF (one scan path); flat -22.8 ps at FF (180 paths from the top's ports into `u_sched3`) | as above |
+| detailed route | no violation | 0 at every level (`crux_merge` after 9 iterations and 3 h 54 min) | `route-r2` |
+| global route overflow | none | 0 at every level | `route-r2` |
+| trace throughput, every source backlogged | 1 record per cycle | 1.0 base; 0.9992 final (open, cause not found) | bench `workload`, base `329af9a`, final `1f7df25` |
+| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `329af9a` |
+| capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `329af9a` |
+| placed cells, all levels | about 117,000 | 137,523 (4 x 22,699, 42,136 and the top's own 4,591), 17.5% over, at the floor of 12 counters | sign-off's count, `route-r2` |
+| counter partition utilization | 51% | 49.9% | `flow/measure.py`, `route-r2` |
+| merge utilization | 53% | 52.8% | `flow/measure.py`, `route-r2` |
+| scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top); the shift simulation passes every chain of the final netlists | `route-r2` |
+| SLVT share | at most 35% of cells | 9.2%, 10.4% and 4.8% (top's own cells) | `flow/measure.py`, `route-r2` |
+| clock insertion, flat | core 595 ps, AXI 714 ps | core 644.9 ps (over), AXI 645.3 ps | `flow/flat_timing.py`, `route-r2` |
+| clock skew, flat | at most 100 ps | core 102.1 ps (over), AXI 19.4 ps; 44 ps inside the counter partition by sign-off's measure | as above |
+| outline | about 2:1, long side north | 367.6 x 156.6 um (2.35:1) | `route-r2` |
+| channels between partitions | at most 12 um | 11.664 um, all four | `flow/measure.py`, `route-r2` |
+| idle power, profiling off and drained | at most 14% of full load | 14.62% (counter partitions 12.76%, merge 12.69%, the top's own cells 62%), on the final netlists at TT; 17.1% on stand-ins before the timestamp line was gated | `tests/power`, `route-r2` |
+| static IR drop | 1% in a partition, 2% at the top | 0.27% (`crux_sched`), 0.26% (`crux_merge`); top 2.72% on VSS (over), VDD within 2% | sign-off, `route-r2` |
 
-What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (16 of 16 sign-off items on both revisions at `109bd53`); coverage at every level and mutants within the bars for `crux_pmu` and `crux_sched`; the four-state reset simulation (passes on the RTL at `109bd53` and on the synthesized netlists at `8decfe1`); the scan shift simulation through all 22 chains of the routed counter partition (before its ECO, run `route-r1`); CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
+What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions, frozen, with its bench (16 of 16 on the base at `329af9a` and on the final at `1f7df25`); coverage at every level and mutants within the bars for `crux_pmu` (27 of 30 at `1f7df25`) and `crux_sched`; the four-state reset simulation on the RTL and the synthesized netlists (`329af9a`); every level routed to GDS with no routing violation (run `route-r2`); the scan shift simulation through every chain of the final netlists (22 in each partition, 118 at the top through its partitions); utilization, SLVT share and channel widths within their targets; the counter partition's slack at every corner and mode; CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
 
-What is open: the counter partition's ECO, fill, GDS and views; the merge's detailed route, which does not converge yet; the top's layout, every whole sign-off run, the own checks on final netlists (scan shift, flat timing with skew and insertion, idle power, layout measures), the hand-off views, RTL freeze and the outlines for the limits (derived in `runs/route-r1.rst`).
+What is open, each with its figure in `signoff/pending`: setup in the merge (-119.9 ps) and at the top (-31.1 ps), hold at FF in the merge and the top (up to -11.5 ps) and across the levels (-22.8 ps flat), slew at FF in the counter partition and at every corner in the merge, the merge's clock slew at TT, the flat clock insertion (644.9 ps against 595) and skew (102.1 ps against 100), gate-level simulation at every level, idle power, the placed-cell count, the final revision's throughput (0.9992), the merge's mutants (25 of 30 against 26), the top's DRC, mutants and level checks, which its whole run did not reach before the landing, the top's VSS drop (2.72% against 2%), and the final revision's layout. The top was laid out on the merge's global-route views (`crux_merge.views_from=route_global`), since the merge's detailed route took 3 h 54 min, and it is timed on the final ones; the next pass builds it on the final views, which is the Makefile's default.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
-- The merge's path from an input queue's read pointer through the five-way compare to the leave register has 22 levels and misses by 40 ps after the tree (-65 ps at its worst, where a late gated branch launches and an early one captures). Late branches are not balanced by the flow, and repair cannot take that much out of the compare.
-- The merge's first detailed-route iteration left 19,239 violations (M2 end-of-line keep-out and shorts most), against 9,182 in the counter partition, which routed down to 17 in three iterations. At 54% utilization and 61% of M3 at global route, the merge is denser than the counter partition.
-- Idle power misses 14% on stand-ins (17.1%). The top's own cells draw the same with profiling off as under load (2.2 mW), since the timestamp, its delay line to the partitions and the reset pipelines run free, and each counter partition keeps about 1.1 mW, not yet broken down by instance (its clock tree above the gates runs in every cycle). Gating the top's timestamp delay line with the enable, a few cycles ahead as the partitions' front ends are, is the next RTL change to try.
+- The merge's compare path, from an input queue's watermark and read pointer through the five-way compare to the leave register, misses by 120 ps after routing. It is launched on the input queues' gated branch, which the tree builder clocks late (about 414 ps against 335 at the capture), and the cts stage balances only early branches. The same late branch puts three or four hold buffers on every record input bit.
+- The merge routes slowly: its first detailed-route iteration leaves about 19,000 violations (mostly M2 end-of-line keep-outs), and the route took nine iterations. Spreading the record inputs along the side edges did not change that.
+- Detailed routing after an ECO is a full pass over the block, about an hour for the counter partition even for ten changed cells, so the ECO now leaves setup misses over 50 ps to the earlier stages.
+- The merge's protocol checks, and those of the record path, fire in gate-level runs before the reset reaches them. The fix waits for the next layout pass, since it changes the partitions' synthesized netlists.
+- The top's clock insertion is set by the partitions' (about 320 ps inside a partition, 190 to 270 ps to reach its pin), and the top's own registers follow them to 640 ps, over the 595 ps allowed. The axi_clk tree is delayed by 19 buffers at its root to match core_clk.
+- Several runs' stamps were carried over by hand where a script changed in a way that could not change a database: a comment in the level settings, and a skew report removed from the cts stage, after which both partitions' `9_cts.odb` were rebuilt and found byte for byte the same. Each is in the run record.
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up (about 10 cycles), so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
 - The merge's mutant draw is caught 25 of 30 times against the bar of 26 (`signoff/pending`). Its survivors lie in the shared-unit counters, which the bench drives too lightly. At the top, the bridge's `axi_running` stuck at 1, a null-register term and one shared event bit also survive.
-- The bench leaves untested the events inside the 4-cycle enable window (a cycle-by-cycle comparison against the previous RTL covered the enable changes, but it is not in the repository), issues inside the 2-cycle PC invalidation window, and the saturation of `LOST`.
+- The bench leaves untested the events inside the 4-cycle enable window, issues inside the 2-cycle PC invalidation window, the saturation of `LOST`, and an enable shorter than 5 cycles, which the timestamp line's gate allows for.
 - The final revision's workload run measures 0.9992 records per cycle, short of the 1.0 that the base reaches. The cause is not found yet.
-- CI takes 20 min 12 s, just over its 20-minute aim, since coverage joined it.
+- CI takes about 20 minutes, at its aim.
 
 ## Using it
 
@@ -56,7 +61,7 @@ The test command, which `.ci/run` calls:
 
 It checks the locked limits, runs the bench on the RTL with coverage and mutants at every level, takes `crux_sched` through global placement with its constraint, macro and supply checks, holds the placed design to the floorplan and scan targets, and runs `signoff run --early` on every level.
 
-Other targets: `make place` (every level through placement and timing repair, `THREADS=4` by default, `REV=base` or `REV=final`), `make route-LEVEL` (to GDS), `make views-PARTITION` (abstract and timing views at SS, TT and FF), `make signoff` (every level to GDS, the whole sign-off run of each, then `make own-checks`), `make own-checks` (`measure-LEVEL`, `scan-shift`, `reset-x`, `flat` and `power`), and `make model` (the Murphi models, outside CI).
+Other targets: `make place` (every level through placement and timing repair, `THREADS=4` by default, `REV=base` or `REV=final`), `make route-LEVEL` (to GDS), `make views-PARTITION` (abstract and timing views at SS, TT and FF), `make signoff` (every level to GDS, the whole sign-off run of each, then `make own-checks`), `make own-checks` (`measure-LEVEL`, `scan-shift`, `reset-x`, `flat` and `power`), and `make model` (the Murphi models, outside CI). `PARTITION.views_from=route_global` builds the top on a partition's global-route views, as run `route-r2` did for the merge, and `SIGNOFF_RECORD=--record` writes a whole run's figures to `runs/signoff.csv`.
 
 ## Documents
 
