@@ -91,7 +91,8 @@ The first ECO extracted the design in its own session and then routed the repair
 reported 350,363 violations at 30%: extraction had dropped the router's patches from the database in memory.
 The ECO now reads a SPEF from a child session. Its second run resized 4 cells and added 6 hold buffers, and its
 route came down from 552 violations after the first iteration to 415 after the second, about 13 minutes an
-iteration, and it was stopped there at the end of the session. ``doc/img/crux_sched_routed.png`` shows the routed
+iteration. It was thought stopped at the end of the session, but it ran on and ended with no violation
+(see run ``route-r2``). ``doc/img/crux_sched_routed.png`` shows the routed
 partition, drawn by ``flow/picture.py`` from ``12_route_detail.odb``. The merge needs less density before it is routed again: its utilization at global route is 54.1%, a point
 over the 53% that it is sized for, and its M3 is 61% used against 48% in the counter partition.
 
