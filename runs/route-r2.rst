@@ -24,7 +24,7 @@ before, so the cost lies in the router's full pass over a routed block, not in m
 The whole sign-off run (``signoff run signoff/crux_sched.toml -j 3``) first failed structure, on the 32
 ``sched_warp_ctx`` inputs that only the final revision reads (now listed, with that reason), and gate-level
 simulation, where the top's new timestamp check fired at time 0 because the reset pipeline's registers start
-unknown there (the check now waits for the reset port). Run again with ``--record`` at commit ``b48ec74``, it
+unknown there (the check now waits for the reset port). Run again with ``--record`` on the configuration of commit ``69f6de5``, it
 ended in SIGNOFF FAIL with 25 checks passed::
 
     FAIL  electrical   11 of 13 items passed, 589 s
