@@ -156,31 +156,47 @@ closed with 807 buffers, most on scan paths. Levels with one clock skip the step
      - +9.9
      - the flow's own extraction at SS
 
-The whole sign-off run on the top (``signoff run signoff/crux_pmu.toml -j 5 --record``, configuration of
-``b48ec74``, the partitions' final views) had not ended when this record was written: its DRC had checked 26 of
-119 windows in 40 minutes, and its mutants were still running, so drc, mutants, levels and record have no result,
-and the run was stopped there. Of the checks that ended, 19 passed and these failed::
+The first whole sign-off run on the top (``signoff run signoff/crux_pmu.toml -j 5 --record``, configuration of
+``b48ec74``) was stopped at the landing with its DRC at 26 of 119 windows and its mutants running. Of the checks
+that had ended, structure and crossings failed on pins and crossings that the design intends (the AXI slave
+ignores address bits 1 and 0 and the protection bits and never answers EXOKAY, and axi_clk is core_clk divided by
+two with a common zero, timed as synchronous). They are now listed, with ``related_clocks`` for the two clocks.
 
-    FAIL  structure    4 of 6 items passed, 47 s
-            fail constant_output: 3 constant outputs not listed under [[allow]] what = "constant_output": axi_bresp[0], axi_rresp[0], axi_rresp[1]
-            fail unread_input: 10 unread inputs not listed under [[allow]] what = "unread_input": axi_araddr[0], axi_araddr[1], axi_arprot[0], axi_arprot[1], axi_arprot[2] and 5 more
-    FAIL  crossings    1 of 2 items passed, 163 s
-            fail unlisted/func: 245 crossings with no [[crossing]] entry: axi_rst_n_delayed_reg (axi_clk) to u_bridge.axi_running_reg (core_clk), ...
-    FAIL  slack        27 of 30 items passed, 575 s
+The run was then made again on the same layout and the configuration of ``091e64f`` (``signoff run
+signoff/crux_pmu.toml -j 7 --record``, 1 h 17 min). It was started from a second checkout of that commit outside
+the project folder, so its lock check found no locked files to compare and reads N/A; ``make ci`` passed the lock
+check on the same commit. It ended in SIGNOFF FAIL with 24 checks passed::
+
+    OPEN  slack        27 of 30 items passed, 114 s
             fail setup/func/SS: -0.031141 ns (at least 0), trace_ready to u_merge/trace_ready; 1 of 2806 endpoints miss
             fail hold/func/FF: -0.006182 ns (at least 0), shared_event_registered[26]_reg/QN to core_rst_n_reg/SI; 1 of 2806 endpoints miss
-    FAIL  gatesim      0 of 24 items passed, 742 s
-            fail synth/test=regs: fails from seed1, ones: %Error: crux_merge_input.sv:158: Assertion failed in crux_pmu_tb.dut.u_u_merge.g_source[1].u_input: record and null together
-    FAIL  ir           1 of 2 items passed, 1466 s
-            fail drop/VSS: 2.7231 % (at most 2), 19.1 mV at clkbuf_leaf_0_clk (222.48, 18.9)
+    OPEN  gatesim      0 of 24 items passed, 580 s
+            fail synth/test=regs: fails from seed1, ones: %Error: crux_merge_input.sv:158: Assertion failed in
+            crux_pmu_tb.dut.u_u_merge.g_source[1].u_input: record and null together
+    OPEN  ir           1 of 2 items passed, 1369 s
+            fail drop/VSS: 2.7251 % (at most 2), 19.1 mV at clkbuf_leaf_0_clk (222.48, 18.9)
+    PASS  drc          3 of 3 items passed, 4231 s
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail crux_sched: build/signoff/crux_sched-base/report.json says FAIL
+            fail crux_merge: build/signoff/crux_merge-base/report.json says FAIL
+    SIGNOFF FAIL crux_pmu-base (not signed off): 24 passed; failed: levels; open: gatesim, ir, slack
 
-The verdict is therefore SIGNOFF FAIL whatever the remaining checks find. Electrical, clocks, routing, lvs, equiv,
-rtl, sdc, constrained, exceptions, macros, bench, coverage and power passed. The structure and crossings misses
-are the design's intent: the AXI slave ignores address bits 1 and 0 and the protection bits and never answers
-EXOKAY, and axi_clk is core_clk divided by two with a common zero, timed as synchronous. They are now listed, with
-``related_clocks`` for the two clocks, and have not had a run since. The setup miss lies at the merge's pin: the
-top was laid out on the merge's global-route views and is timed on its final ones. The VSS drop peaks at a clock
-leaf buffer in the south strip, between the M8 feed points 50 um apart.
+Structure, crossings, clocks (clock-pin slew 59.75 ps against 60 at TT), electrical, routing, lvs, equiv, rtl,
+sdc, constrained, exceptions, macros, bench, coverage, mutants and power passed. The DRC read no violation in
+119 of the die's 592 windows (53,967 markers in 16 rules that stock blocks break too, which sign-off does not
+judge). Three mutants survive at this level (``u_bridge.axi_running`` stuck at 1, a null-register term in a
+counter partition's record output, and one shared-event bit in the merge), within the bar. Levels fails because
+neither partition has passed its own run, and is now listed. Its figures: 2,049 synthesized cells of its own,
+581 um2, 69.7 mW with the partitions' own runs counted in.
+
+The setup miss lies at the merge's pin: the top was laid out on the merge's global-route views and is timed on
+its final ones. The VSS drop is local to one rail. Along the top of the south strip's last row (y = 18.9 um),
+pdngen's halo round the partitions (0.54 um, the macro halo) dropped the rail's via stacks to M7 everywhere but
+in the channels, so that rail reads 19.1 mV while every other rail of the strip reads under 1 mV::
+
+    VSS rail y (um)    18.36   18.90   19.44 (channels only)
+    stacks to M7          68       9       8
+    worst drop (mV)      0.5    19.1     0.4
 
 Own checks
 ----------
@@ -244,7 +260,6 @@ Not run
 
 The final revision was not laid out in this run. The top was laid out on the merge's global-route views, not
 its final ones, so its own tree and hold repair are balanced to an insertion about 20 ps higher than the
-merge's final one. The top's whole run was stopped before its drc, mutants, levels and record checks ended. The
-configuration changes that followed the merge's and the top's runs (related clocks, listed unread and constant
-pins) have not had a whole run since. The gate-level fix for the partitions' protocol checks waits for the next layout pass, as does the
-setup repair of the merge's compare path.
+merge's final one. The merge has had no whole run since its unread record bits were listed. The gate-level fix
+for the partitions' protocol checks waits for the next layout pass, as does the setup repair of the merge's
+compare path.

@@ -10,7 +10,7 @@ The routed top, base revision (run `route-r2`): the four counter partitions and 
 
 RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The last changes before it each answered a run: the timestamp's delay line is gated once the drain is complete (idle power, run `route-r1`), and the timestamp check waits for the reset port (gate-level simulation in this run's whole sign-off).
 
-The second layout pass (run `route-r2`, flow of commits `7018ea6` to `f9fda84`) took every level to a routed database, GDS and a whole `signoff run`, in both modes and at SS and FF with extracted parasitics. The counter partition's run ended in SIGNOFF FAIL with 25 checks passed (gate-level simulation and FF slew failed), and the merge's in SIGNOFF FAIL with 21 passed (setup, hold, slew, clock slew, gate-level simulation and two listed-pin items failed). The top's run was stopped at the landing with its DRC a fifth done and its mutants running; of the checks that ended, 19 passed and slack, IR drop on VSS, gate-level simulation, structure and crossings failed, so its verdict is FAIL in any case. No level is signed off, and every failing item stands in `signoff/pending` with its figure. The record is `runs/route-r2.rst`.
+The second layout pass (run `route-r2`, flow of commits `7018ea6` to `f9fda84`) took every level to a routed database, GDS and a whole `signoff run`, in both modes and at SS and FF with extracted parasitics. The counter partition's run ended in SIGNOFF FAIL with 25 checks passed (gate-level simulation and FF slew failed), and the merge's in SIGNOFF FAIL with 21 passed (setup, hold, slew, clock slew, gate-level simulation and two listed-pin items failed). The top's run, made again on the same layout once its configuration listed the pins and crossings that the design intends, ended in SIGNOFF FAIL with 24 checks passed, DRC and mutants among them. Setup, hold, the VSS drop and gate-level simulation are open, and levels failed, since neither partition has passed its own run. No level is signed off, and every failing item stands in `signoff/pending` with its figure. The record is `runs/route-r2.rst`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -33,9 +33,9 @@ The second layout pass (run `route-r2`, flow of commits `7018ea6` to `f9fda84`) 
 | idle power, profiling off and drained | at most 14% of full load | 14.62% (counter partitions 12.76%, merge 12.69%, the top's own cells 62%), on the final netlists at TT; 17.1% on stand-ins before the timestamp line was gated | `tests/power`, `route-r2` |
 | static IR drop | 1% in a partition, 2% at the top | 0.27% (`crux_sched`), 0.26% (`crux_merge`); top 2.72% on VSS (over), VDD within 2% | sign-off, `route-r2` |
 
-What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions, frozen, with its bench (16 of 16 on the base at `329af9a` and on the final at `1f7df25`); coverage at every level and mutants within the bars for `crux_pmu` (27 of 30 at `1f7df25`) and `crux_sched`; the four-state reset simulation on the RTL and the synthesized netlists (`329af9a`); every level routed to GDS with no routing violation (run `route-r2`); the scan shift simulation through every chain of the final netlists (22 in each partition, 118 at the top through its partitions); utilization, SLVT share and channel widths within their targets; the counter partition's slack at every corner and mode; CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
+What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions, frozen, with its bench (16 of 16 on the base at `329af9a` and on the final at `1f7df25`); coverage at every level and mutants within the bars for `crux_pmu` (27 of 30 at `1f7df25`) and `crux_sched`; the four-state reset simulation on the RTL and the synthesized netlists (`329af9a`); every level routed to GDS with no routing violation (run `route-r2`); the scan shift simulation through every chain of the final netlists (22 in each partition, 118 at the top through its partitions); utilization, SLVT share and channel widths within their targets; the counter partition's slack at every corner and mode; DRC, LVS and the routing checks at every level, and the top's clock checks (run `route-r2`); CI (`make ci`, 20 min 12 s from a clean clone at `e159ffc`).
 
-What is open, each with its figure in `signoff/pending`: setup in the merge (-119.9 ps) and at the top (-31.1 ps), hold at FF in the merge and the top (up to -11.5 ps) and across the levels (-22.8 ps flat), slew at FF in the counter partition and at every corner in the merge, the merge's clock slew at TT, the flat clock insertion (644.9 ps against 595) and skew (102.1 ps against 100), gate-level simulation at every level, idle power, the placed-cell count, the final revision's throughput (0.9992), the merge's mutants (25 of 30 against 26), the top's DRC, mutants and level checks, which its whole run did not reach before the landing, the top's VSS drop (2.72% against 2%), and the final revision's layout. The top was laid out on the merge's global-route views (`crux_merge.views_from=route_global`), since the merge's detailed route took 3 h 54 min, and it is timed on the final ones; the next pass builds it on the final views, which is the Makefile's default.
+What is open, each with its figure in `signoff/pending`: setup in the merge (-119.9 ps) and at the top (-31.1 ps), hold at FF in the merge and the top (up to -11.5 ps) and across the levels (-22.8 ps flat), slew at FF in the counter partition and at every corner in the merge, the merge's clock slew at TT, the flat clock insertion (644.9 ps against 595) and skew (102.1 ps against 100), gate-level simulation at every level, idle power, the placed-cell count, the final revision's throughput (0.9992), the merge's mutants (25 of 30 against 26), the top's level check (neither partition has passed), the top's VSS drop (2.72% against 2%, on one rail that pdngen's halo left with too few via stacks), and the final revision's layout. The top was laid out on the merge's global-route views (`crux_merge.views_from=route_global`), since the merge's detailed route took 3 h 54 min, and it is timed on the final ones; the next pass builds it on the final views, which is the Makefile's default.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
