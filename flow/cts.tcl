@@ -14,6 +14,35 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_cl
   -balance_levels -repair_clock_nets
 detailed_placement
 
+# Partitions' clock pins
+# The tree builder leaves the wire from a leaf buffer to a partition's clock pin unbuffered. At the top one BUFx8
+# drove three partitions' pins up to 120 um away, and sign-off read 185 to 354 ps of slew at them. Each pin in
+# clock_macro_pins gets a buffer beside it, and a repeater every clock_macro_repeat_distance back to its driver.
+if {[info exists clock_macro_pins]} {
+  set repeater BUFx12_ASAP7_75t_[lindex $vt_flavours 0]
+  set repeaters 0
+  foreach name $clock_macro_pins {
+    lassign [split $name /] owner terminal
+    lassign [[[$block findInst $owner] findITerm $terminal] getAvgXY] found pin_x pin_y
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] driver_x driver_y
+    set length [ord::dbu_to_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+    set stages [expr {max(1, int(ceil($length / $clock_macro_repeat_distance)))}]
+    set load $name
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set x [ord::dbu_to_microns [expr {$pin_x + ($driver_x - $pin_x) * $stage / $stages}]]
+      incr repeaters
+      insert_buffer -buffer_cell $repeater -load_pins [get_pins $load] \
+        -location [list $x [ord::dbu_to_microns $driver_y]] -buffer_name clock_pin_buffer_$repeaters \
+        -net_name clock_pin_net_$repeaters
+      set inserted [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction==output"]
+      set load [get_full_name [get_cells -of_objects $inserted]]/A
+    }
+    puts [format "clock pin %s %.1f um from its driver, %d buffers" $name $length $stages]
+  }
+  detailed_placement
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints

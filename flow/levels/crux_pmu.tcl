@@ -27,7 +27,9 @@ foreach partition {u_sched0 u_sched1 u_merge u_sched2 u_sched3} {
   lappend macro_places $partition [list [list $x $south_strip] R0]
   set x [expr {$x + ($partition eq "u_merge" ? $merge_width : $sched_width) + $channel}]
 }
-set macro_halo 0.54
+# The halo is under two rows, so the rail along the top of the south strip's last row keeps its via stacks to
+# M7. At 0.54 um pdngen dropped them beneath the partitions, and that VSS rail read 20.6 mV, 2.9% (run route-r2).
+set macro_halo 0.5
 set hold_room_depth 0
 set middle [expr {$die_width / 2}]
 set align_to {u_sched0 u_sched1 u_merge u_sched2 u_sched3}
@@ -69,6 +71,8 @@ set max_utilization 95
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
+set clock_macro_pins {u_sched0/clk u_sched1/clk u_merge/clk u_sched2/clk u_sched3/clk}
+set clock_macro_repeat_distance 50
 set clock_branch_tolerance 15
 set clock_branch_rounds 4
 set hold_margin 10
