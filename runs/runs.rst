@@ -140,5 +140,16 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 4,591 (own)
      - not counted
+   * - ``route-r3``
+     - ``c85d45e``
+     - ``crux_pmu``
+     - GDS, whole sign-off
+     - -19.3 (sign-off)
+     - -19.3 (sign-off)
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 4,359 (own)
+     - 572 (own)
 
-Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst`` and ``route-r2.rst``.
+Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst`` and ``route-r3.rst``.
