@@ -44,7 +44,7 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 - The merge's compare path, from an input queue's watermark and read pointer through the five-way compare to the leave register, misses by 120 ps after routing. It is launched on the input queues' gated branch, which the tree builder clocks late (about 414 ps against 335 at the capture), and the cts stage balances only early branches. The same late branch puts three or four hold buffers on every record input bit.
 - The merge routes slowly: its first detailed-route iteration leaves about 19,000 violations (mostly M2 end-of-line keep-outs), and the route took nine iterations. Spreading the record inputs along the side edges did not change that.
 - Detailed routing after an ECO is a full pass over the block, about an hour for the counter partition even for ten changed cells, so the ECO now leaves setup misses over 50 ps to the earlier stages.
-- The merge's protocol checks, and those of the record path, fire in gate-level runs before the reset reaches them. The fix, checks that wait until their unit has seen its reset, waits for the next layout pass, since any edit of the partitions' RTL changes their synthesized netlists (Yosys numbers its cells afresh and ABC maps them differently), even one that synthesis drops.
+- The merge's protocol checks, and those of the record path, fire in gate-level runs before the reset reaches them. The fix, checks that wait until their unit has seen its reset, waits for the next layout pass, since any edit of the partitions' RTL changes their synthesized netlists (Yosys numbers its cells afresh and ABC maps them differently), even one that synthesis drops. It stands on the branch `next-pass`, where the merge level's gate-level simulation passes all 24 runs on the `route-r2` netlists, together with a first fix of the merge's compare path that has reached global route only.
 - The top's clock insertion is set by the partitions' (340 to 385 ps inside a partition, 187 to 277 ps to reach its pin), and the top's own registers follow them to 628 ps, over the 595 ps allowed. The merge's pin is reached 43 to 89 ps before the counter partitions', which costs the skew and the `trace_ready` budget. The axi_clk tree is delayed by 19 buffers at its root to match core_clk.
 - The top's register bus nets run about 150 um along the south strip from one inverter each. The placement estimates see no slew miss on them, the routed wires do (up to 0.425 ns at SS), and the ECO repairs only timing.
 - Sign-off's clock slew check does not cover a hardened block's clock pin. Until `route-r3` the partitions' pins were reached at up to 354 ps of slew with every check passing.
