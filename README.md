@@ -35,7 +35,7 @@ Run `route-r3` (flow of commit `c85d45e`) laid out the top again on the partitio
 | idle power, profiling off and drained | at most 14% of full load | 14.70% (counter partitions 12.76%, merge 12.69%, the top's own cells 62%), on the final netlists at TT; 14.62% in `route-r2`, 17.1% on stand-ins before the timestamp line was gated | `tests/power`, `route-r3` |
 | static IR drop | 1% in a partition, 2% at the top | 0.27% (`crux_sched`), 0.26% (`crux_merge`), `route-r2`; top 0.34% on VDD and 0.35% on VSS, `route-r3` (2.72% on VSS in `route-r2`) | sign-off |
 
-What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions, frozen, with its bench (16 of 16 on the base at `329af9a` and on the final at `1f7df25`); coverage at every level and mutants within the bars for `crux_pmu` (27 of 30 at `1f7df25`) and `crux_sched`; the four-state reset simulation on the RTL and the synthesized netlists (`329af9a`); every level routed to GDS with no routing violation (runs `route-r2` and, for the top, `route-r3`); the scan shift simulation through every chain of the final netlists (22 in each partition, 118 at the top through its partitions); utilization, SLVT share and channel widths within their targets; the counter partition's slack at every corner and mode, and the top's hold; DRC, LVS and the routing checks at every level, the top's clock checks, and the static IR drop at every level (0.35% at the top in `route-r3`); CI (`make ci`, 19 min 51 s from a clean clone with an empty HOME at `c85d45e`).
+What is closed: the specification, interface and review table; the Murphi models; the full-size RTL of both revisions, frozen, with its bench (16 of 16 on the base at `329af9a` and on the final at `1f7df25`); coverage at every level and mutants within the bars for `crux_pmu` (27 of 30 at `1f7df25`) and `crux_sched`; the four-state reset simulation on the RTL and the synthesized netlists (`329af9a`); every level routed to GDS with no routing violation (runs `route-r2` and, for the top, `route-r3`); the scan shift simulation through every chain of the final netlists (22 in each partition, 118 at the top through its partitions); utilization, SLVT share and channel widths within their targets; the counter partition's slack at every corner and mode, and the top's hold; DRC, LVS and the routing checks at every level, the top's clock checks, and the static IR drop at every level (0.35% at the top in `route-r3`); CI (`make ci`, 14 min 53 s from a clean clone with an empty HOME at `b92e288`).
 
 What is open, each with its figure in `signoff/pending`: setup in the merge (-119.9 ps) and at the top (-19.3 ps, `trace_ready` into the merge's pin), hold at FF in the merge (-11.5 ps) and across the levels (-10.9 ps flat), slew at FF in the counter partition, at every corner in the merge and on two register bus nets at the top, the merge's clock slew at TT, the flat clock insertion (627.7 ps against 595) and skew (109.7 ps against 100), gate-level simulation at every level, idle power (14.70%), the placed-cell count, the final revision's throughput (0.9992), the merge's mutants (25 of 30 against 26), the top's level check (neither partition has passed), and the final revision's layout.
 
