@@ -93,7 +93,7 @@ Sign-off
 --------
 
 The whole run on the top (``signoff run signoff/crux_pmu.toml -j 9 --record``, configuration of ``c85d45e``,
-1 h 0 min) ended in SIGNOFF FAIL with 24 checks passed::
+about 55 min) ended in SIGNOFF FAIL with 24 checks passed::
 
     FAIL  electrical   7 of 13 items passed, 108 s
             fail slew/func/SS: 6 pins over; worst place1388/A 0.4249 ns (at most 0.32), place1363/A 0.4155 ns (at most 0.32)
