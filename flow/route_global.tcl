@@ -4,7 +4,9 @@ source $::env(FLOW_DIR)/open.tcl
 file mkdir $out/reports
 
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_wire_rc -clock -layer M5
 global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
