@@ -81,8 +81,7 @@ set hold_margin 10
 set setup_repair_iterations 400
 
 # Routing
-# Global routing leaves more of M2 and M3 to pin access. At a flat 0.25 they carried 44% and 53% of their
-# capacity in the counter partition against 20% and less above, and the first pass of detailed routing left
-# 8,556 violations, most of them M2 end-of-line and M3 spacing. These values moved a fifth of that wire
-# upwards, and the same netlist's first pass left 6,706 (run route-r5).
-set route_adjustments {M2 0.6 M3 0.5 M4 0.15 M5 0.15 M6 0.15}
+# Global routing leaves more of M2 and M3 to pin access, as in the counter partition, but less far, since the
+# merge's M3 is fuller. At 0.6 and 0.5 its global route still overflowed after 30 extra iterations. At 0.35 and
+# 0.3 it routed with no overflow, with 13% less wire on M2 and 8% less on M3 than at a flat 0.25 (run route-r5).
+set route_adjustments {M2 0.35 M3 0.3 M4 0.15 M5 0.15 M6 0.15}
