@@ -2188,6 +2188,67 @@ module crux_pmu_tb;
     $display("SELECT switches: first cycle under the new value %0d to %0d cycles after the handshake", earliest, latest);
   endtask
 
+  // Every scheduler counter but one switched from a stall reason to off under profiling, with
+  // every warp active and none stalled for that reason. No port cycle matches either value, so
+  // no count may move. The remaining counter counts the active warps, which shows that the
+  // cycles around each switch were counted.
+  task automatic select_off();
+    localparam int TRIALS = 4;
+    logic [47:0] start;
+    logic [47:0] value;
+    logic [3:0] reason;
+    logic [3:0] other;
+    int reference;
+    int records;
+    records = observed_record.size();
+    all_direct();
+    clear_selects();
+    for (int s = 0; s < 4; s++) direct[s].warp_active = 16'hFFFF;
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      reference = (trial % 2 == 0) ? counters - 1 : 0;
+      other = (trial == 1) ? 4'h9 : 4'h0;
+      start = 48'h0000_5E1E_C700 + 48'(trial << 8);
+      for (int s = 0; s < 4; s++) begin
+        for (int w = 0; w < WARPS; w++) direct[s].warp_stall[4*w +: 4] = (w % 2 == 0) ? other : 4'h0;
+        for (int n = 0; n < counters; n++) begin
+          if (n == reference) begin
+            write_pair(s, n, FIELD_COUNT_LO, '0);
+            reg_write(counter_address(s, n, FIELD_SELECT), all_slots(EVENT_ACTIVE));
+          end else begin
+            reason = 4'(1 + (7 * n + 3 * s + trial) % 15);
+            if (reason == other) reason = reason + 4'd1;
+            write_pair(s, n, FIELD_COUNT_LO, start + 48'(n));
+            reg_write(counter_address(s, n, FIELD_SELECT), all_slots(6'h10 + 6'(reason)));
+          end
+        end
+      end
+      sequence_start();
+      tick(6 + trial);
+      sequence_clear();
+      for (int n = 0; n < counters; n++)
+        for (int s = 0; s < 4; s++)
+          if (n != reference) sequence_add(counter_address(s, n, FIELD_SELECT), 32'd0);
+      sequence_run();
+      tick(8);
+      sequence_stop("after SELECT switches from stall reasons to off");
+
+      for (int s = 0; s < 4; s++)
+        for (int n = 0; n < counters; n++) begin
+          read_count(s, n, value);
+          if (n == reference) begin
+            if (value < 48'(16 * 5 * (counters - 1)))
+              fail($sformatf("bench: scheduler %0d counted only %0d active warps around its SELECT switches", s, value));
+          end else if (value != start + 48'(n))
+            fail($sformatf("SELECT of counter %0d of scheduler %0d switched from a stall reason to off: count moved from %012h to %012h, though no warp matched",
+                           n, s, start + 48'(n), value));
+        end
+    end
+    for (int s = 0; s < 4; s++) direct[s].warp_stall = '0;
+    if (observed_record.size() != records)
+      fail($sformatf("%0d records from counters that cannot overflow", observed_record.size() - records));
+  endtask
+
   //--------------------------------------------------------------------
   // test=regs
 
@@ -2504,6 +2565,7 @@ module crux_pmu_tb;
     same_cycle_writes();
     same_cycle_pending();
     select_windows();
+    select_off();
   endtask
 
   // Each shared counter takes every event code in turn, under sparse random events, so that
