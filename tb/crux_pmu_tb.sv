@@ -326,7 +326,7 @@ module crux_pmu_tb;
   // Back-to-back writes. Each write is offered as soon as the one before it
   // has both channels accepted, so the slave takes it at the earliest edge
   // it can. An entry is not offered before its not_before cycle.
-  localparam int SEQUENCE_MAX = 64;
+  localparam int SEQUENCE_MAX = 96;
   logic [15:0] sequence_address [SEQUENCE_MAX];
   logic [31:0] sequence_data [SEQUENCE_MAX];
   longint sequence_not_before [SEQUENCE_MAX];
