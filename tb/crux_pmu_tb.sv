@@ -2188,11 +2188,13 @@ module crux_pmu_tb;
     $display("SELECT switches: first cycle under the new value %0d to %0d cycles after the handshake", earliest, latest);
   endtask
 
-  // Every scheduler counter but one switched from a stall reason to off under profiling, with
-  // every warp active and none stalled for that reason. No port cycle matches either value, so
-  // no count may move. The remaining counter counts the active warps, which shows that the
-  // cycles around each switch were counted.
-  task automatic select_off();
+  // Every scheduler counter but one switched from a stall reason to the target code under
+  // profiling (0 is off). No port cycle matches either value, so no count may move. A nonzero
+  // target is an event bit that never rises, with every warp stalled for the reason that its low
+  // four bits name, so that a stall compare with the new code and the old mode would count. The
+  // remaining counter counts the active warps, which shows that the cycles around each switch
+  // were counted.
+  task automatic select_off(input logic [5:0] target);
     localparam int TRIALS = 4;
     logic [47:0] start;
     logic [47:0] value;
@@ -2207,10 +2209,10 @@ module crux_pmu_tb;
 
     for (int trial = 0; trial < TRIALS; trial++) begin
       reference = (trial % 2 == 0) ? counters - 1 : 0;
-      other = (trial == 1) ? 4'h9 : 4'h0;
+      other = (target != 0) ? target[3:0] : (trial == 1) ? 4'h9 : 4'h0;
       start = 48'h0000_5E1E_C700 + 48'(trial << 8);
       for (int s = 0; s < 4; s++) begin
-        for (int w = 0; w < WARPS; w++) direct[s].warp_stall[4*w +: 4] = (w % 2 == 0) ? other : 4'h0;
+        for (int w = 0; w < WARPS; w++) direct[s].warp_stall[4*w +: 4] = (target != 0 || w % 2 == 0) ? other : 4'h0;
         for (int n = 0; n < counters; n++) begin
           if (n == reference) begin
             write_pair(s, n, FIELD_COUNT_LO, '0);
@@ -2228,10 +2230,10 @@ module crux_pmu_tb;
       sequence_clear();
       for (int n = 0; n < counters; n++)
         for (int s = 0; s < 4; s++)
-          if (n != reference) sequence_add(counter_address(s, n, FIELD_SELECT), 32'd0);
+          if (n != reference) sequence_add(counter_address(s, n, FIELD_SELECT), (target != 0) ? all_slots(target) : 32'd0);
       sequence_run();
       tick(8);
-      sequence_stop("after SELECT switches from stall reasons to off");
+      sequence_stop($sformatf("after SELECT switches from stall reasons to %02h", target));
 
       for (int s = 0; s < 4; s++)
         for (int n = 0; n < counters; n++) begin
@@ -2240,8 +2242,8 @@ module crux_pmu_tb;
             if (value < 48'(16 * 5 * (counters - 1)))
               fail($sformatf("bench: scheduler %0d counted only %0d active warps around its SELECT switches", s, value));
           end else if (value != start + 48'(n))
-            fail($sformatf("SELECT of counter %0d of scheduler %0d switched from a stall reason to off: count moved from %012h to %012h, though no warp matched",
-                           n, s, start + 48'(n), value));
+            fail($sformatf("SELECT of counter %0d of scheduler %0d switched from a stall reason to %02h: count moved from %012h to %012h, though no warp matched",
+                           n, s, target, start + 48'(n), value));
         end
     end
     for (int s = 0; s < 4; s++) direct[s].warp_stall = '0;
@@ -2452,7 +2454,7 @@ module crux_pmu_tb;
   task automatic test_events();
     logic [5:0] codes [$];
     logic [5:0] code;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
 
     // Each scheduler counter takes a code from every group in turn. Stall
     // reasons, classes and event bits alternate between all-ones and low
@@ -2565,7 +2567,8 @@ module crux_pmu_tb;
     same_cycle_writes();
     same_cycle_pending();
     select_windows();
-    select_off();
+    select_off(6'h00);
+    select_off(6'h25);
   endtask
 
   // Each shared counter takes every event code in turn, under sparse random events, so that
