@@ -28,6 +28,7 @@ module crux_sched_match #(
   logic        event_hit_next;
   logic        active_mode;
   logic        stall_mode;
+  logic [3:0]  stall_reason;
   logic [15:0] named_match;
   logic [15:0] stall_match;
   logic [15:0] event_match;
@@ -45,6 +46,8 @@ module crux_sched_match #(
   assign is_event = code[5:4] == crux_pkg::EVENT_BIT[5:4];
 
   // Copy stage hits and modes
+  // The select stage takes its stall reason and slot mask from here too, with the mode, so that a
+  // SELECT write never mixes the old mode with the new code in one cycle.
   assign issue_hit_next = is_issue | (is_class & (issue_class == code[2:0]));
   assign event_hit_next = is_event & events[code[3:0]];
 
@@ -53,11 +56,12 @@ module crux_sched_match #(
     event_hit <= event_hit_next;
     active_mode <= is_active;
     stall_mode <= is_stall;
+    stall_reason <= code[3:0];
   end
 
   // Select stage match
   for (genvar w = 0; w < crux_pkg::WARPS; w++) begin : g_warp
-    assign stall_match[w] = stall_mode & (stall[4*w +: 4] == code[3:0]);
+    assign stall_match[w] = stall_mode & (stall[4*w +: 4] == stall_reason);
     assign named_match[w] = (issue_hit & issue_warps[w]) | (event_hit & event_warps[w]);
     assign event_match[w] = named_match[w] | (active_mode & active[w]) | stall_match[w];
   end
@@ -67,7 +71,9 @@ module crux_sched_match #(
     if (crux_rev_pkg::CONTEXT_FILTER) begin : g_slot
       logic [crux_pkg::SLOT_MASK_WIDTH-1:0] slot_mask;
 
-      assign slot_mask = select[SELECT_WIDTH-1 -: crux_pkg::SLOT_MASK_WIDTH];
+      always_ff @(posedge clk) begin
+        slot_mask <= select[SELECT_WIDTH-1 -: crux_pkg::SLOT_MASK_WIDTH];
+      end
 
       for (genvar w = 0; w < crux_pkg::WARPS; w++) begin : g_warp
         assign slot_match[w] = slot_mask[ctx[2*w +: 2]];
