@@ -300,7 +300,8 @@ reset-x: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 lost-saturation:
 	@mkdir -p $(BUILD)/lost_saturation
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O3 --Mdir $(BUILD)/lost_saturation \
-		--top-module crux_lost_tb -o bench -j 2 rtl/crux_pkg.sv rtl/crux_register_window.sv tb/crux_lost_tb.sv \
+		--top-module crux_lost_tb -o bench -j 2 rtl/crux_pkg.sv rtl/crux_clock_gate.sv sim/icgx1_asap7.sv \
+		rtl/crux_register_window.sv tb/crux_lost_tb.sv \
 		> $(BUILD)/lost_saturation/build.log 2>&1 || { tail -20 $(BUILD)/lost_saturation/build.log; exit 1; }
 	$(BUILD)/lost_saturation/bench > $(BUILD)/lost_saturation/bench.log 2>&1; \
 		grep "BENCH" $(BUILD)/lost_saturation/bench.log; \
@@ -360,7 +361,7 @@ SIGNOFF_RECORD ?=
 # Explicit rules, since make takes no pattern rule for a phony target
 define level_signoff
 signoff-$(1): gds-$(1)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run signoff/$(1).toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_signoff,$(level))))
 
