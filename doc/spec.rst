@@ -176,7 +176,7 @@ The cycles below count from the core clock edge that registers an event at the p
      - scheduler bus registered at the partition's north edge
    * - c+2
      - copy
-     - stall reasons and context slots registered again, one copy for each group of four counters; issue and event decode; PC shadow written from the input registers
+     - stall reasons and context slots registered again, one copy for each group of four counters; issue and event decode; each counter's mode, stall reason and slot mask registered together, so that the select stage never mixes two SELECT values; PC shadow written from the input registers
    * - c+3
      - select
      - each counter's 16-bit match vector over the warps of its group's copy, and its increment (0 to 16)
