@@ -32,15 +32,15 @@ crux_pmu-base,wire_length_um,176221
 crux_sched-base,bench_capture_latency_cycles,2
 crux_sched-base,bench_drain_cycles_per_counter,1
 crux_sched-base,bench_trace_records_per_cycle,1
-crux_sched-base,cell_area_um2,3380.9
+crux_sched-base,cell_area_um2,3362.15
 crux_sched-base,core_area_um2,7377.25
 crux_sched-base,die_area_um2,7558.27
 crux_sched-base,excepted_endpoints,0
 crux_sched-base,exceptions,2
-crux_sched-base,hold_slack_ns,0.002255
+crux_sched-base,hold_slack_ns,0.003229
 crux_sched-base,period_ns,0.888889
-crux_sched-base,power_mw,13.4612
-crux_sched-base,setup_slack_ns,0.010468
-crux_sched-base,synth_cells,20490
-crux_sched-base,timed_endpoints,15700
-crux_sched-base,wire_length_um,164283
+crux_sched-base,power_mw,13.0023
+crux_sched-base,setup_slack_ns,0.018311
+crux_sched-base,synth_cells,20647
+crux_sched-base,timed_endpoints,15902
+crux_sched-base,wire_length_um,151518
