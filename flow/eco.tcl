@@ -80,7 +80,7 @@ proc repair_electrical {pass} {
   foreach name [lsort -unique $nets] {
     set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
     if {[llength $driver] != 1 || [sta::is_clock [sta::find_pin [get_full_name $driver]]]} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set larger [larger_cell [[$inst getMaster] getName]]
     if {$pass == 1 && $larger ne ""} {
       replace_cell [$inst getName] $larger
@@ -92,7 +92,7 @@ proc repair_electrical {pass} {
     lassign [$inst getLocation] driver_x driver_y
     set loads {}
     foreach load [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
-      set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+      set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
       lassign [$load_inst getLocation] x y
       lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] [get_full_name $load] $x $y]
     }
@@ -194,6 +194,36 @@ if {($setup >= 0 && $hold >= 0 && $electrical == 0) || $setup < -$eco_setup_limi
   check_placement -verbose
   global_connect
   global_route -end_incremental
-  detailed_route -save_guide_updates -output_drc $out/reports/eco_drc.rpt -verbose 1
+  # The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch: in
+  # run route-r5 the scan enable pin of a flop beside a new hold buffer in the final counter partition. That net's
+  # wires are removed as well and the route runs again, at most eco_route_attempts times in all.
+  set eco_route_attempts 4
+  for {set attempt 1} {1} {incr attempt} {
+    set route [list detailed_route -save_guide_updates -output_drc $out/reports/eco_drc.rpt -verbose 1]
+    if {![catch {tee -variable route_messages $route} message]} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_messages]
+    if {![llength $pins] || $attempt >= $eco_route_attempts} {
+      error "eco route attempt $attempt: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco route attempt $attempt: no instance for pin $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco route attempt $attempt: pin $pin has no net"
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco route attempt $attempt: pin $pin has no access point, wires of net [$net getName] removed"
+    }
+  }
   write_db $out/13_eco.odb
 }
