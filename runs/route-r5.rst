@@ -1,0 +1,186 @@
+route-r5: global-route layer adjustments, the counter match fix and the partitions on the gated register windows
+==============================================================================================================
+
+The fifth pass lays the levels out again on the RTL of ``a53adb9``: the register windows' clock gates
+(``7eb519b``) and the counter match fix below, on ``route-r4``'s outline, with global-route adjustments per
+layer. It answers the binding item of ``route-r4``, the time that detailed routing takes, at the global router.
+
+The pass ran twice. The adjustment trials and the first counter partition route below ran on the previous
+machine, whose build folder was lost when that machine was replaced before any layout finished. Every level
+was then built again from synthesis, from the committed files, on a 15-core machine with 48 GB, with 4 threads a
+stage and 8 for detailed routing, and two or three layouts side by side. The figures under Layout come from
+that rebuild.
+
+Global-route layer adjustments
+------------------------------
+
+At a flat adjustment of 0.25 the counter partition's global route filled M2 and M3 and left the layers above
+nearly empty::
+
+    layer   usage at 0.25   usage with M2 0.6, M3 0.5, 0.15 above
+    M2      44%             55% of a smaller resource (44,277 against 72,796 of demand)
+    M3      53%             61% (97,632 against 128,055)
+    M4      21%             30%
+    M5      19%             33%
+    M6       4%              8%
+
+The first pass of detailed routing spends most of its violations on M2 end-of-line keep-outs and M2 shorts, the
+wires that pin access needs. One pass of each on the same netlist (the counter partition of ``7eb519b``, 4
+threads each, side by side) gave::
+
+                     flat 0.25    M2 0.6, M3 0.5, 0.15 above
+    violations       8,556        6,706
+    M2 eolKeepOut    2,595        1,770
+    M2 short           767          278
+    M3 spacing         653          312
+    time             47 min       43 min
+
+Global route stayed free of overflow, and setup after repair read +0.7 ps against +10.9 ps at 0.25 (the
+router's estimates move about 10 ps between routes of the same netlist). The values went into the counter
+partition and the top (``3d2b536``).
+
+The merge's M3 is fuller. At 0.6 and 0.5 its global route still overflowed after 30 extra iterations and was
+stopped. Three settings were then routed from its hold-stage database, 2 threads each::
+
+    setting                       extra iterations   M2 demand   M3 demand   setup after repair (ps)
+    flat 0.25                     10                 137,678     259,324     -41.7 (TNS -100.9)
+    M2 0.45, M3 0.4, 0.15 above   18                 108,088     212,693     -71.1 (TNS -132.7)
+    M2 0.35, M3 0.3, 0.15 above    9                 120,286     238,598     -18.6 (TNS -49.1)
+
+All three ended with no overflow. The last went into the merge (``60a8391``). Its worst paths at global route
+run from ``src0_valid`` to the entry gates' enables in the input queue (-31.1 ps on the router's estimates
+before the final repair), where the gate sits about 200 ps earlier in the tree than the registers that launch
+against the port budget, and the ICG's setup is 80 ps. ``route-r4`` recorded the same paths within 15 ps of
+failing after the tree.
+
+Counter match fix
+-----------------
+
+A bench test written for the mutant survivors switches SELECT from a stall reason to event bit 5 under
+profiling, with every warp stalled for reason 5 (``635acc4``). Neither value matches any warp, but the RTL counted
+the 16 warps for one cycle, since the match stage took the stall mode from the copy stage and the compared reason
+from the current SELECT::
+
+    BENCH FAIL: events cycle 149151: SELECT of counter 0 of scheduler 0 switched from a stall reason to 25:
+    count moved from 00005e1ec700 to 00005e1ec710, though no warp matched
+
+The reason and the final revision's slot mask are now registered with the mode (``a53adb9``), and the bench
+passes 15 of 15 in both revisions at the counter partition, 15 at the merge and 16 at the top. The counter
+partition's layout in progress was stopped at its sixth detailed-route pass (6,706, 809, 518, 15, 4 and 4
+violations in 1 h 42 min) and started again from synthesis.
+
+Counter partition, base revision
+--------------------------------
+
+Built from synthesis at ``fcda5d2`` (RTL of ``a53adb9``) with ``make build/base/crux_sched/final/crux_sched.gds
+views-crux_sched``::
+
+    stage                     setup (ps)   hold (ps)   notes
+    synthesis                                          20,649 cells
+    repair                    +15.9
+    cts                       +20.1
+    hold                      +20.6        +8.9        2,118 hold buffers (route-r4: 2,482)
+    global route, before      -4.4
+    global route, repaired    +18.8        +16.1       no overflow; M2 55%, M3 58%, M4 30%, M5 29%, M6 5%
+    ECO, extracted            +18.3        +5.1        no electrical violation, passed on unchanged
+
+Detailed routing took 35 min 7 s (``route-r4``: 3 h 1 min on the previous machine, with three routes sharing
+it)::
+
+    pass          1       2     3     4    5    6    7    8    9
+    violations    6,024   757   439   10   2    2    4    4    0
+    minutes       7.0     11.2  8.8   4.4  0.3  0.1  3.2  0    0.3
+
+The whole sign-off run (``make signoff-crux_sched SIGNOFF_RECORD=--record``, ``signoff run
+signoff/crux_sched.toml -D variant=base -j 4 --record``, 26 min, from the project folder so that the lock check
+compared the locked limits) ended::
+
+    SIGNOFF PASS crux_sched-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +18.3 ps, hold +3.2 ps, clock latency 321 ps, skew 32.7 ps, port skew 19.0 ps, clock slew
+41.7 ps, IR drop 0.18% on VDD and 0.23% on VSS, DRC clean in 36 of 90 windows, 22,662 placed cells, 20,647
+cells at its synthesis, wire 151,518 um, power 13.0 mW. Two mutants of 30 survive: ``path_live`` stuck at 1 (as
+in ``route-r4``), and the ``configured`` term of one counter (``g_group[2].u_group.g_counter[2]``) stuck at 1.
+That term only stops the two increments already in the match pipeline when SELECT goes to off, and the
+interface lets events within 4 cycles before a SELECT write takes effect count under either value, so no bench
+within the interface can tell the two apart.
+
+Counter partition, final revision
+---------------------------------
+
+Built from synthesis at ``fcda5d2`` with ``make build/final/crux_sched/final/crux_sched.gds views-crux_sched
+REV=final``, its floorplan held to the base's pins; the ECO ran again at ``ee7315a``::
+
+    stage                     setup (ps)   hold (ps)   notes
+    synthesis                                          22,334 cells
+    repair                    +20.3
+    cts                       +20.1
+    hold                      +23.8        +7.2        1,739 hold buffers
+    global route, before      -40.6        +11.4
+    global route, repaired    -13.8        -5.6        no overflow; M2 60%, M3 66%
+    ECO, extracted            -10.2        -16.8       1 cell resized, 33 hold buffers
+
+At global route the worst paths run from the reset register of the first counter's blame unit, through one
+BUFx5 that drives 76 loads, to the enables of the sample, buffer and PC shadow gates, which the tree clocks about
+190 ps before the registers. The router's second route after the repair moved them by 34 ps (the repair left
++20.0 on the first route's estimates).
+
+Detailed routing took 59 min (7,681, 941, 608, 16, 9, 9, 0 and 0 violations). The ECO's route stopped in its
+second pass with DRT-1231 on ``buffer_data[53]_reg/SE``; the retry in the same session (``ee7315a``) removed
+the wires of that pin's net and routed again, and ended after 64 passes with 389 of the router's own violations
+left (373 metal spacing, 148 of them on M1 and 222 on M2, between clock nets and the supply rails near x = 5 to
+12 um), in 35 min 54 s. The flow passes such a database on; it does not stop on the router's remaining
+violations.
+
+The whole sign-off run (``make signoff-crux_sched REV=final SIGNOFF_RECORD=--record``, ``-D variant=final -j
+4``, 23 min) ended::
+
+    SIGNOFF PASS crux_sched-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check held the pins, pin order and outline to the base's. Setup +5.3 ps, hold +0.6 ps, 17,074 timed
+endpoints, 22,332 cells at its synthesis, cell area 3,654 um2, power 13.1 mW. Its DRC judged 36 of the 90
+windows and found nothing outside the stock markers; whether the router's 389 violations lie in judged windows
+was not read from its report. ``flow/measure.py`` reads 54.28% utilization (the specification plans 55%) and
+10.02% SLVT; ``make cells-crux_sched REV=final`` counts 24,976 placed cells without taps (15,887 logic, 4,076
+flops, 760 clock cells, 2,620 hold buffers, 491 port buffers, 1,142 other repair buffers).
+
+Merge, base revision
+--------------------
+
+Built from synthesis at ``fcda5d2`` with ``make build/base/crux_merge/final/crux_merge.gds views-crux_merge``;
+the ECO ran again at ``ee7315a`` after the fix below::
+
+    stage                     setup (ps)   hold (ps)   notes
+    synthesis                                          36,299 cells
+    repair                    +4.6
+    cts                       +0.2
+    hold                      -4.5         +7.4        4,870 hold buffers (route-r4: 4,430)
+    global route, before      -47.1        -5.0
+    global route, repaired    -18.6        -5.3        no overflow
+    ECO, extracted            -45.6        -8.4        51 pins over the slew or capacitance limit
+
+Detailed routing took 1 h 33 min (``route-r4``: 21,148, 4,498 and 3,691 violations after three passes, stopped
+unfinished)::
+
+    pass          1        2       3       4      5     6
+    violations    17,596   2,968   2,650   102    6     0
+    minutes       19.3     34.3    21.7    14.2   2.8   0.9
+
+The ECO's first run stopped in its electrical repair with ``invalid command name "NULL"``: it looked a driver's
+instance up by OpenSTA's full name, which does not match the database's name for an escaped name. It now maps
+the cell through ``sta::sta_to_db_inst`` (``ee7315a``).
+
+The extracted setup misses come in two kinds: paths out of the register window's ``selected`` registers, and the
+input queue entries' gate enables from ``src*_valid``::
+
+    -45.6  u_shared.u_window.selected[3]_reg/QN -> u_shared.g_counter[3].u_counter.u_count_gate.u_cell/ENA
+    -40.9  u_shared.u_window.selected[16]_reg/QN -> reg_rdata[1]_reg/D
+    -30.3  src0_valid -> g_source[0].u_input.g_entry[1].u_gate.u_cell/ENA
+    -22.4  u_shared.u_window.selected[3]_reg/QN -> u_shared.g_counter[3].u_counter.u_config_gate.u_cell/ENA
+    -21.9  src0_valid -> g_source[0].u_input.g_entry[3].u_gate.u_cell/ENA
+
+- The register window's ``selected`` registers now sit behind the window's access gate (``7eb519b``) and are
+  clocked at 397 ps, late for a launch. Their decode reaches the shared counters' gates, clocked at 249 ps, and
+  the read data registers, through placement buffers that drive 23, 34 and 50 loads.
+- ``src0_valid`` arrives 400 ps after the registers' mean clock (369 ps), and the input queue entry's gate is
+  clocked at 174 ps, with an ICG setup of 83 ps on a 133 ps slew from an AO21x2 that drives 20 fF of wire.
