@@ -184,3 +184,31 @@ input queue entries' gate enables from ``src*_valid``::
   the read data registers, through placement buffers that drive 23, 34 and 50 loads.
 - ``src0_valid`` arrives 400 ps after the registers' mean clock (369 ps), and the input queue entry's gate is
   clocked at 174 ps, with an ICG setup of 83 ps on a 133 ps slew from an AO21x2 that drives 20 fF of wire.
+
+The ECO then repaired from the extracted wires: 5 drivers resized and 1 buffer added for the 51 pins over the
+slew or capacitance limit, 49 cells resized for setup (its estimate -26.4 ps, 3 endpoints left), and 36 hold
+buffers. Its route removed the wires of 211 nets and went over the whole die: 2,503, 782, 749, 22, 2, 2 and 0
+violations in 1 h 19 min.
+
+The whole sign-off run (``make signoff-crux_merge SIGNOFF_RECORD=--record``, ``-D variant=base -j 4``, 31 min)
+ended::
+
+    SIGNOFF FAIL crux_merge-base (not signed off): 24 passed; failed: gatesim, slack; open: clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- gatesim: all 24 gate-level runs passed; the check failed only on the pending row from ``route-r2``, which
+  nothing failed under any more. The row was removed.
+- slack: hold (+2.2 ps) and the output paths now pass, so their rows were removed too. Setup misses by 44.2 ps
+  at 10 of 12,641 endpoints (TNS -134.5 ps): three entry gates from ``src0_valid`` (-44.2, -36.6 and -15.8
+  ps), the staging gate from ``rst_n`` (-16.5 ps) and a bound register (-8.8 ps) are the five worst in its
+  report.
+- electrical: one pin 0.3 ps over the 0.32 ns slew limit at SS (``g_source[2].u_input.watermark[47]_reg/SI``),
+  against 121 in ``route-r2``.
+- clocks: 68.7 ps of clock slew against 60 at TT, at 7 of 6,199 clock pins (20 in ``route-r2``).
+
+Its figures: clock latency 362 ps, skew 54.7 ps, port skew 28.4 ps, IR drop 0.27%, DRC clean in the judged
+windows, LVS clean, 41,939 placed cells (36,297 at its synthesis), cell area 5,905 um2, wire 393,039 um, power
+14.4 mW. Mutants: 28 of 30, the survivors being bit 29 of the ``LOST`` read and the inverted reset term of the
+leave registers' gate. ``flow/measure.py`` reads 53.04% utilization (53% planned) and 8.33% SLVT; ``make
+cells-crux_merge`` counts 25,517 logic cells, 6,199 flops, 1,467 clock cells, 4,906 hold buffers, 808 port
+buffers and 3,042 other repair buffers.
