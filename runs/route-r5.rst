@@ -138,9 +138,15 @@ The whole sign-off run (``make signoff-crux_sched REV=final SIGNOFF_RECORD=--rec
     SIGNOFF PASS crux_sched-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Its frozen check held the pins, pin order and outline to the base's. Setup +5.3 ps, hold +0.6 ps, 17,074 timed
-endpoints, 22,332 cells at its synthesis, cell area 3,654 um2, power 13.1 mW. Its DRC judged 36 of the 90
-windows and found nothing outside the stock markers; whether the router's 389 violations lie in judged windows
-was not read from its report. ``flow/measure.py`` reads 54.28% utilization (the specification plans 55%) and
+endpoints, 22,332 cells at its synthesis, cell area 3,654 um2, power 13.1 mW.
+
+Of the router's 389 remaining violations, 387 involve a clock net, and clock nets carry a non-default rule of
+wider spacing; sign-off holds such nets to the LEF's spacing, as its note says. Its DRC judged 36 of the 90
+windows of 10 um and found no marker outside the rules that stock blocks break too; a second draw (``signoff
+run signoff/crux_sched.toml -D variant=final --only drc --seed 2``) found none either. The M1 spacing rule
+(M1.S.2) is one of the stock rules, so the 148 M1 violations are not judged by sign-off; no M2 marker appeared
+in either draw. The database is signed off as sign-off judges it, and the router's list stays a listed
+weakness until the ECO routes without it. ``flow/measure.py`` reads 54.28% utilization (the specification plans 55%) and
 10.02% SLVT; ``make cells-crux_sched REV=final`` counts 24,976 placed cells without taps (15,887 logic, 4,076
 flops, 760 clock cells, 2,620 hold buffers, 491 port buffers, 1,142 other repair buffers).
 
@@ -212,3 +218,55 @@ windows, LVS clean, 41,939 placed cells (36,297 at its synthesis), cell area 5,9
 leave registers' gate. ``flow/measure.py`` reads 53.04% utilization (53% planned) and 8.33% SLVT; ``make
 cells-crux_merge`` counts 25,517 logic cells, 6,199 flops, 1,467 clock cells, 4,906 hold buffers, 808 port
 buffers and 3,042 other repair buffers.
+
+Top, base revision
+------------------
+
+The top was built twice in this pass. The first, on the merge's global-route views while the merge routed
+(``crux_merge.views_from=route_global``), routed with no violation and passed its ECO at +35.3 / +4.4 ps; it
+showed that the top's flow runs in about 35 minutes here, and it is not the top that was signed off. The
+second was built from synthesis on both partitions' final views once the merge's ECO had finished
+(``make build/base/crux_pmu/final/crux_pmu.gds``, flow of ``ee7315a``)::
+
+    stage                     setup (ps)   hold (ps)   notes
+    synthesis                                          2,054 cells
+    repair                    +120.0
+    cts                       +19.3                    trunk below
+    hold                      +25.5        +8.1        751 hold buffers (route-r4: 451)
+    global route, before      -61.6        +9.9
+    global route, repaired    -14.4        +15.3       no overflow; one endpoint
+    ECO, extracted            +13.4        +1.8        no electrical violation, passed on unchanged
+
+Detailed routing took 26 min (2,306, 316, 185, 5, eleven passes at 1 and 0 violations).
+
+The trunk read the partitions' final views and balanced in two rounds::
+
+    clock trunk round 2 u_sched3/clk pin 180.6 ps, registers behind it 470.1 ps
+    clock trunk round 2 u_sched2/clk pin 176.4 ps, registers behind it 465.9 ps
+    clock trunk round 2 u_sched1/clk pin 178.7 ps, registers behind it 468.2 ps
+    clock trunk round 2 u_sched0/clk pin 182.0 ps, registers behind it 471.5 ps
+    clock trunk round 2 u_merge/clk pin 136.3 ps, registers behind it 466.7 ps
+    clock trunk round 2 top registers 485.1 ps, target 471.5 ps
+
+The registers behind the five pins lie within 465.9 to 471.5 ps, and the top's own 13.6 ps past the target.
+
+Own checks
+----------
+
+Run on the base revision's final databases and netlists of all three levels (``make flat``, ``make power``,
+``make scan-shift``, ``make reset-x``, ``make measure-LEVEL``, ``make lost-saturation``, side by side with the
+top's sign-off run)::
+
+    flat timing      FAIL: setup -14.6 ps at SS (u_sched0/rec_valid_reg to the merge's entry gate enable),
+                     5 more paths inside the merge down to -8.8 ps; hold +8.9 ps at SS, +1.8 ps at FF
+                     core_clk insertion 532.0 ps (595 allowed), skew 58.3 ps (100 allowed)
+                     axi_clk insertion 537.9 ps (714 allowed), skew 20.0 ps
+    idle power       PASS: 4.27 of 44.48 mW, 9.61% (14% allowed; 14.70% in route-r3)
+    scan shift       PASS: 22, 22 and 118 chains
+    reset-x          PASS: RTL and netlist
+    LOST saturation  PASS
+    measure          PASS: top 340.848 x 169.290 um, 2.013:1, channels 11.664 um, top SLVT 9.27%,
+                     design 8.96%
+
+The flat setup miss is the merge's own, seen from the counter partition's record register across both pins;
+``route-r3`` read -119.8 ps, an insertion of 627.7 ps and a skew of 109.7 ps.
