@@ -1,5 +1,5 @@
-route-r5: global-route layer adjustments, the counter match fix and the partitions on the gated register windows
-==============================================================================================================
+route-r5: every level again on the counter match fix and the gated register windows, with layer adjustments
+===========================================================================================================
 
 The fifth pass lays the levels out again on the RTL of ``a53adb9``: the register windows' clock gates
 (``7eb519b``) and the counter match fix below, on ``route-r4``'s outline, with global-route adjustments per
@@ -270,3 +270,25 @@ top's sign-off run)::
 
 The flat setup miss is the merge's own, seen from the counter partition's record register across both pins;
 ``route-r3`` read -119.8 ps, an insertion of 627.7 ps and a skew of 109.7 ps.
+
+The whole sign-off run (``make signoff-crux_pmu SIGNOFF_RECORD=--record``, ``-D variant=base -j 8``, 43 min,
+with the own checks running beside it) ended::
+
+    SIGNOFF FAIL crux_pmu-base (not signed off): 25 passed; failed: slack, electrical; open: gatesim, levels;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+- slack and electrical failed only on the pending rows of ``route-r3`` and ``route-r4`` (setup at
+  ``trace_ready``, hold on ``scan_in[6]``, the register bus slews), which nothing failed under any more; they
+  were removed. Setup +13.4 ps, hold +1.8 ps.
+- gatesim: 12 of 24 runs, on the synthesized and the final netlist, stop at 1 ns from seed 1 on the counter
+  partition's check 'credit returned with none outstanding' in ``u_sched0.u_out``. The check arms at the first
+  cycle in which the unit's reset is low, and a run that starts every register at a seeded value starts the
+  reset pipelines there too; this reading was not confirmed from a trace.
+- levels: ``crux_merge`` has not passed its own run.
+
+Its figures: DRC 0 outside the stock rules, LVS passed, clock latency 501 ps, skew 28.4 ps, port skew 14.8 ps,
+clock slew 31.4 ps, IR drop 0.63% (2% allowed), 7,995 placed cells of its own (1,334 logic, 538 flops, 198
+clock cells, 751 hold buffers, 1,260 port buffers, 3,914 other repair buffers), power 67.7 mW with the
+partitions. Mutants 27 of 30, the survivors as in ``make ci``. A second run of slack and electrical with the
+updated pending list and its own output folder (``--only slack,electrical --out
+build/signoff-extra/top_pending``) passed both, 30 of 30 and 13 of 13 items.

@@ -185,6 +185,50 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 7,573 (own)
      - not counted
+   * - ``route-r5``
+     - ``fcda5d2``
+     - ``crux_sched``
+     - GDS, SIGNOFF PASS
+     - +18.3 (sign-off)
+     - 0 (flow)
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 22,662
+     - 3,362
+   * - ``route-r5``
+     - ``fcda5d2``, ECO ``ee7315a``
+     - ``crux_sched`` final
+     - GDS, SIGNOFF PASS; 389 of the router's own violations left on clock nets
+     - +5.3 (sign-off)
+     - 0 (flow)
+     - +0.6 (sign-off)
+     - 0
+     - 0 by sign-off; 389 by the router
+     - 24,976
+     - 3,654
+   * - ``route-r5``
+     - ``fcda5d2``, ECO ``ee7315a``
+     - ``crux_merge``
+     - GDS, SIGNOFF FAIL (setup)
+     - -44.2 (sign-off)
+     - -134.5 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 41,939
+     - 5,905
+   * - ``route-r5``
+     - ``ee7315a``
+     - ``crux_pmu``
+     - GDS, SIGNOFF FAIL on stale pending rows, since removed; gatesim and levels open
+     - +13.4 (sign-off)
+     - 0 (sign-off)
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 7,995 (own)
+     - 1,051 (own)
 
-Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst`` and
-``route-r4.rst``.
+Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
+``route-r4.rst`` and ``route-r5.rst``.

@@ -4,49 +4,51 @@ Crux-PMU is the performance monitor and PC sampler of one GPU shader cluster. Fo
 
 ![Routed top level](doc/img/crux_pmu_routed.png)
 
-The routed top, base revision (run `route-r4`): the four counter partitions and the merge stand along the north edge, each with its SRAMs at its south edge, and the top's own logic lies in the south strip. Flops are red, logic blue, buffers green, clock gates yellow, SRAMs dark grey and fill light grey. The merge is drawn from its global-route database, since its detailed route had not finished. The picture is drawn by `flow/picture.py`.
+The routed top, base revision (run `route-r5`): the four counter partitions and the merge stand along the north edge, each with its SRAMs at its south edge, and the top's own logic lies in the south strip. Flops are red, logic blue, buffers green, clock gates yellow, SRAMs dark grey and fill light grey. The picture is drawn by `flow/picture.py` from the final databases of all three levels.
 
 ## Status
 
-RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since then the partitions' protocol checks wait for their unit's reset (`ec5defb`, gate-level simulation in run `route-r2`), and each of the merge's input queues registers its bound (`a64db54`, the merge's setup miss in `route-r2`). The register windows' flops went behind clock gates afterwards (`7eb519b`, idle power), and no layout has them yet, so the head of main builds RTL that is newer than run `route-r4`'s.
+RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since then the partitions' protocol checks wait for their unit's reset (`ec5defb`, gate-level simulation in run `route-r2`), each of the merge's input queues registers its bound (`a64db54`, the merge's setup miss in `route-r2`), the register windows' flops went behind clock gates (`7eb519b`, idle power), and the counter match stage registers its stall reason and slot mask with its mode (`a53adb9`, a bench test that failed on the RTL before it: a SELECT switched from a stall reason to an event bit counted the new code's low bits as a stall reason for one cycle).
 
-Run `route-r4` (RTL of `a64db54`, flow of `df48ba2` and `3da7a38`) laid every level out again on an outline brought from 2.35:1 to 2.01:1 at the same areas: 536 rows, partitions 51.840 and 82.512 um wide, and a top of 340.848 x 169.29 um. The top's clock now reaches the partitions through a trunk that balances the registers behind each pin against the top's own. The counter partition routed with no violation and needed no ECO. Its first whole sign-off run failed only on two pending rows that the new layout had made stale (FF slew and gate-level simulation, both now passing), and its second, with those rows removed (`signoff run signoff/crux_sched.toml -j 6 --record`, configuration of `5998b94`), ended in SIGNOFF PASS with 28 checks passed. The top routed and passed its ECO with no violation, on the partitions' global-route views. The merge met setup at global route (-1.0 ps, against -98.2 ps in `route-r2`), but its detailed route had not finished at the end of this pass, so neither the merge nor the top has a whole run on `route-r4`, and their figures below are from `route-r2` and `route-r3` where so marked. The record is `runs/route-r4.rst`; earlier passes are in `runs/route-r2.rst` and `runs/route-r3.rst`. `crux_sched` is signed off on the RTL of `a64db54`. The merge and the top are not, and every open item stands in `signoff/pending` with its figure.
+Run `route-r5` rebuilt every level from synthesis on the RTL of `a53adb9`, with global-route adjustments per layer (`3d2b536`, `60a8391`), on `route-r4`'s outline (340.848 x 169.29 um, 2.01:1). The machine of its first attempt was replaced, and its build folder lost, before any of those layouts finished, so every layout figure of `route-r5` comes from the rebuild on a 15-core machine with 48 GB. The counter partition passes its whole sign-off run in both revisions (SIGNOFF PASS: 28 checks in the base, 29 in the final, whose frozen check holds its pins, pin order and outline to the base's). The merge routes in 1 h 33 min with no violation and passes 24 checks of its whole run, but misses setup by 44.2 ps at its input queue entries' gate enables from `src0_valid` (SIGNOFF FAIL, on that and on three pending rows that the new layout had made stale; with those rows removed, a second run of slack, gatesim, clocks and electrical with its own output folder read them as open, open, passed and open). The top, laid out on both partitions' final views in 35 minutes, passes 25 checks of its whole run, timing among them (setup +13.4 ps, hold +1.8 ps) with DRC clean and LVS passed (SIGNOFF FAIL, on three pending rows that the new layout had made stale, since removed; open: its gate-level runs, which stop on a counter partition's credit check at start-up, and its levels check, which waits for the merge). Across the levels, flat timing meets clock insertion (532.0 ps against 595) and skew (58.3 ps against 100) and misses setup by 14.6 ps on the merge's path; idle power is 9.61% of full load against 14%. The final revision's merge and top were not laid out in this pass. The record is `runs/route-r5.rst`; earlier passes are in `runs/route-r4.rst`, `runs/route-r3.rst` and `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r5`: synthesis and the partitions' layouts at `fcda5d2`, the merge's and final counter partition's ECOs and the top at `ee7315a`, and the whole sign-off runs and own checks on those builds.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` met at every corner and mode (sign-off, `route-r4`); `crux_merge` -1.0 ps at global route (`route-r4`), -119.9 ps routed (`route-r2`); top +17.7 ps by the flow's extraction on the partitions' global-route views (`route-r4`), -19.3 ps at sign-off (`route-r3`) | sign-off and the flow, `route-r4` at `df48ba2` |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` met (sign-off, `route-r4`); `crux_merge` -11.5 ps at FF (`route-r2`); top met (`route-r3`; +8.2 ps by the flow in `route-r4`) | as above |
-| detailed route | no violation | 0 for `crux_sched` (3 h 1 min on a loaded machine) and the top (`route-r4`); the merge's first pass left 21,148 and it had not finished | `route-r4` |
-| global route overflow | none | 0 at every level | `route-r4` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` +18.3 ps (base) and +5.3 ps (final); `crux_merge` -44.2 ps at 10 of 12,641 endpoints, the input queue entries' gate enables from `src0_valid`; top +13.4 ps | sign-off, `route-r5` |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` +3.2 ps (base) and +0.6 ps (final); `crux_merge` +2.2 ps; top +1.8 ps | sign-off, `route-r5` |
+| detailed route | no violation | 0 at every level by sign-off's routing and DRC checks. By the router's own count 0 at every level (`crux_sched` in 35 min, final 59 min, `crux_merge` in 1 h 33 min, the top in 26 min), except the final counter partition's ECO route, which ended with 389 spacing violations on clock nets | `route-r5` |
+| global route overflow | none | 0 at every level | `route-r5` |
 | trace throughput, every source backlogged | 1 record per cycle | 1.0 in both revisions (the final's 0.9992 came from the bench's stimulus, which left no scheduler source backlogged) | bench `workload`, `ca3a0f4` |
 | drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `ca3a0f4` |
 | capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `ca3a0f4` |
-| placed cells, all levels | about 117,000 | 4 x 22,904 (`route-r4`), 42,136 (`route-r2`; 41,453 at global route in `route-r4`) and the top's own 7,573 (`route-r4`), 141,325 in all, 21% over, at the floor of 12 counters. The top's own count grew from 4,359 because its nets are now buffered every 60 um (3,780 repair buffers) | sign-off's count and `make cells-LEVEL` |
-| counter partition utilization | 51% | 50.27% | `flow/measure.py`, `route-r4` |
-| merge utilization | 53% | 52.8% (`route-r2`) | `flow/measure.py` |
+| placed cells, all levels | about 117,000 | 4 x 22,662 (`crux_sched`), 41,939 (`crux_merge`) and the top's own 7,995, 140,582 (20% over) in all, at the floor of 12 counters; by class in `signoff/pending` | sign-off's count and `make cells-LEVEL`, `route-r5` |
+| counter partition utilization | 51% (base), 55% (final) | 49.99% (base), 54.28% (final) | `flow/measure.py`, `route-r5` |
+| merge utilization | 53% | 53.04% | `flow/measure.py`, `route-r5` |
 | scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top) | `route-r4` floorplan check, `route-r2` |
-| SLVT share | at most 35% of cells | 10.95% (counter partition, `route-r4`), 10.4% (merge, `route-r2`), 5.1% (top's own cells, `route-r3`) | `flow/measure.py` |
+| SLVT share | at most 35% of cells | 9.23% (counter partition), 10.02% (final counter partition), 8.33% (merge), 9.27% (top's own cells) | `flow/measure.py`, `route-r5` |
 | outline | about 2:1, long side north | 340.848 x 169.29 um, 2.01:1 | `route-r4` floorplan; `flow/measure.py` read 2.35:1 on `route-r3` and failed |
-| clock insertion, flat | core 595 ps, AXI 714 ps | not run on `route-r4` (needs the merge's routed netlist); the trunk put the registers behind all five pins within 478 to 488 ps and the top's own at 497 ps, against 627.7 ps flat in `route-r3` | top cts stage, `route-r4` |
-| clock skew, flat | at most 100 ps | not run on `route-r4`; 109.7 ps in `route-r3` | `flow/flat_timing.py` |
+| clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 532.0 ps, axi_clk 537.9 ps (627.7 and 643.6 ps in `route-r3`) | `flow/flat_timing.py`, `route-r5` |
+| clock skew, flat | at most 100 ps | core_clk 58.3 ps (109.7 ps in `route-r3`), axi_clk 20.0 ps | `flow/flat_timing.py`, `route-r5` |
 | channels between partitions | at most 12 um | 11.664 um, all four | `route-r4` floorplan, `route-r3` measured |
-| idle power, profiling off and drained | at most 14% of full load | 14.70% (`route-r3`); broken down in `tests/power/breakdown.rst` | `tests/power`, `route-r3` |
-| static IR drop | 1% in a partition, 2% at the top | 0.26% (`crux_sched`, `route-r4`); 0.26% (`crux_merge`, `route-r2`); top 0.35% (`route-r3`) | sign-off |
+| idle power, profiling off and drained | at most 14% of full load | 9.61% (4.27 of 44.48 mW; 14.70% in `route-r3`, before the register windows' clock gates) | `tests/power`, `route-r5` |
+| static IR drop | 1% in a partition, 2% at the top | 0.23% (`crux_sched`), 0.27% (`crux_merge`), top 0.63% | sign-off, `route-r5` |
 
-What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (12 runs, all passing at every level, coverage 99% of lines and branches, mutants 27, 28 and 29 of 30 at the top, counter partition and merge); the final revision's throughput; the counter partition's layout on the new outline, signed off (SIGNOFF PASS, run `route-r4`); the top's routed layout with the clock trunk; the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `bebbb28`, in 23 min 7 s on a machine still running a detailed route).
+What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci` at `fcda5d2`); the final revision's throughput; the counter partition, signed off in both revisions on the RTL of `a53adb9` (SIGNOFF PASS, run `route-r5`), the final one with its pins, pin order and outline frozen to the base's; the merge's routed layout, which passes 24 checks of its sign-off; the top's routed layout on both partitions' final views, whose timing, electrical, DRC and LVS checks pass; the flat clock insertion and skew; idle power (9.61%); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `fcda5d2` in 19 min 41 s, and at `ee7315a` in 57 min 13 s at the lowest priority beside three layouts).
 
-What is open, each with its figure in `signoff/pending`: a layout of the register windows' gates, the merge's routed layout on the new outline and its sign-off run, the top's sign-off run on the partitions' final views (it needs the merge's), flat timing across the levels, gate-level simulation of the merge and the top, idle power (14.70%), the placed-cell count, and the final revision's layout.
+What is open, each with its figure in `signoff/pending`: the merge's setup (-44.2 ps at its input queue entries' gate enables from `src0_valid`), its clock slew at TT (68.7 ps against 60 at 7 pins) and one pin 0.3 ps over the slew limit; the top's gate-level runs (12 of 24 stop at 1 ns on the counter partition's credit check) and its levels check, which waits for the merge; flat setup (-14.6 ps, the merge's path); the final revision's merge and top, which were not laid out in `route-r5`; the placed-cell count (140,582 against about 117,000). Not yet done: the release run and release 1.0.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
-- The merge routes slowly. Its first detailed-route pass left 21,148 violations (19,105 in `route-r2`), mostly M2 end-of-line keep-outs, and the free site beside every cell did not change that. At global route its two side columns, where the record inputs arrive, hold 69% and 54% of their area in cells against 43 to 51% across the middle, and its fullest 5 um bins 80 to 84%. Padding global placement as well did not relieve them (61% against 56% after repair, in a trial), so the next thing to try is spreading what arrives on the west edge (the register bus and timestamp pins, or a partial placement blockage along it).
-- Detailed routing took 3 h 1 min for the counter partition and 1 h 26 min for the top with three routes sharing 15 cores; the last iterations of the counter partition ran about 11 minutes each on nine violations.
-- The ECO's reroute of changed nets removes no wire ('wires removed 0'), so its detailed route is a full pass (about 20 minutes an iteration at the top).
-- Idle power is mostly the clock tree above the gates (4.28 of 6.76 mW), including the tree builder's latency padding (1.62 mW), and flops with no gate, most of them the register windows (1.58 mW). The register windows' gates are written and pass the bench, coverage and mutants at every level (commit `7eb519b`), but no layout has them yet. The padding needs a delay of its own at the root of the ungated registers; the tree builder's `-no_insertion_delay` alone spread the counter partition's registers over 174 ps.
-- The trunk's balance overshoots by up to 14 ps, since the first round counts the top's delay buffers at an assumed 20 ps each.
-- The top was balanced on the partitions' global-route views, whose latencies read about 20 ps higher than routed ones in earlier passes. The top must be timed again on the final views.
+- The merge routes in 1 h 33 min (`route-r5`: 17,596, 2,968, 2,650, 102, 6 and 0 violations), against 3 h 54 min in `route-r2` and an unfinished route in `route-r4`; the global-route adjustments of 0.35 on M2 and 0.3 on M3 leave pin access more room. Its ECO route, which goes over the whole die (see below), took 1 h 19 min.
+- Detailed routing took 35 min for the counter partition, 1 h 33 min for the merge and 26 min for the top (`route-r5`, 8 threads, with two or three layouts sharing 15 cores).
+- The ECO's wire-removal loop finds little to remove, because the repair commands remove the wires of the nets that they change themselves; it only finds the nets of cells that the electrical repair resized (211 in the merge's ECO of `route-r5`). The ECO's detailed route still works over the whole die: the merge's started at 2,503 violations and took 1 h 19 min.
+- Idle power reads 9.61% of full load in `route-r5`, the first layout with the register windows' clock gates (14.70% in `route-r3`). The breakdown in `tests/power/breakdown.rst` is still `route-r3`'s and was not made again on `route-r5`: there the clock tree above the closed gates took 4.28 of the idle 6.76 mW, 1.62 mW of it the tree builder's latency padding, which `route-r5` still carries; that padding needs a delay of its own at the root of the ungated registers, since the tree builder's `-no_insertion_delay` alone spread the counter partition's registers over 174 ps.
+- The trunk's balance overshoots by 13.6 ps at the top's own registers (485.1 ps against a target of 471.5 ps in `route-r5`), since the first round counts the top's delay buffers at an assumed 20 ps each.
 - `LOST` saturation is tested by a unit bench of the register window (`make lost-saturation`, 140 s), since the top-level bench cannot reach 2^32 losses in its time. An enable shorter than 5 cycles cannot be produced from the ports, since the AXI slave accepts one write every 10 cycles, so only the timestamp assertion covers it.
-- Mutants that survive: `u_bridge.axi_running` stuck at 1 (not visible with legal reset lengths), the null-hold term in the record output (it moves a record by a cycle, which the specification leaves free), and the reset term of the merge's bound register (unused while its valid bit is clear).
+- Mutants that survive (`make ci`, `fcda5d2`): in the counter partition `path_live` stuck at 1 (it needs an enable of one cycle, which the AXI slave cannot produce) and the `configured` term of one counter stuck at 1 (that term only stops the two increments already in the match pipeline when SELECT goes to off, inside the 4 cycles that the interface leaves free); in the merge bit 29 of the `LOST` read (it needs 2^29 losses; `make lost-saturation` covers it) and the inverted reset term of the leave registers' gate (it changes only the state at power-up); at the top `u_bridge.axi_running` stuck at 1 (not visible with legal reset lengths), the reset term of an input queue's watermark (unused while its valid bit is clear) and the null-hold term in the record output (it moves a record by a cycle, which the specification leaves free).
+- The record output's check 'credit returned with none outstanding' fired in 5 of 48 runs of a trial that started every register at a random value instead of X, since the reset pipeline then starts in a random state. The bench starts from X and does not see it. Sign-off's gate-level runs of the top start from seeded values, and 12 of its 24 runs stop on this check at 1 ns from seed 1 (`route-r5`). It is not yet known whether the check arms too early or the RTL is at fault; mending either changes the partitions' RTL and so their layouts.
+- The final counter partition's ECO route stopped with DRT-1231 (a pin without an access point) on a scan enable pin. The ECO now removes that net's wires and routes again in the same session (`ee7315a`); the second route ended after 64 passes with 389 spacing violations on clock nets (148 on M1, 222 on M2), which carry a wider non-default spacing that sign-off does not hold them to. Sign-off's DRC on two draws of 36 windows found no marker outside the stock rules, and M1 spacing is one of those. The flow passes a database with the router's remaining violations on rather than stopping.
+- The merge's setup miss and the flat one are the same path: an input queue entry's clock gate sits early in the tree (about 174 ps) while `src0_valid` arrives on a budget that counts from the registers' mean (369 ps), and the ICG's setup is 83 ps on a slow enable. The ECO's sizing reached -26.4 ps on its estimate, and the routed result is -44.2 ps.
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up, so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
 
 ## Using it
