@@ -142,10 +142,10 @@ endpoints, 22,332 cells at its synthesis, cell area 3,654 um2, power 13.1 mW.
 
 Of the router's 389 remaining violations, 387 involve a clock net, and clock nets carry a non-default rule of
 wider spacing; sign-off holds such nets to the LEF's spacing, as its note says. Its DRC judged 36 of the 90
-windows of 10 um and found no marker outside the rules that stock blocks break too; a second draw (``signoff
-run signoff/crux_sched.toml -D variant=final --only drc --seed 2``) found none either. The M1 spacing rule
+windows of 10 um and found no marker outside the rules that stock blocks break too; two more draws (``signoff
+run signoff/crux_sched.toml -D variant=final --only drc --seed 2``, and ``--seed 3``) found none either. The M1 spacing rule
 (M1.S.2) is one of the stock rules, so the 148 M1 violations are not judged by sign-off; no M2 marker appeared
-in either draw. The database is signed off as sign-off judges it, and the router's list stays a listed
+in any of the three draws. The database is signed off as sign-off judges it, and the router's list stays a listed
 weakness until the ECO routes without it. ``flow/measure.py`` reads 54.28% utilization (the specification plans 55%) and
 10.02% SLVT; ``make cells-crux_sched REV=final`` counts 24,976 placed cells without taps (15,887 logic, 4,076
 flops, 760 clock cells, 2,620 hold buffers, 491 port buffers, 1,142 other repair buffers).

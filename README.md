@@ -47,7 +47,7 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 - `LOST` saturation is tested by a unit bench of the register window (`make lost-saturation`, 140 s), since the top-level bench cannot reach 2^32 losses in its time. An enable shorter than 5 cycles cannot be produced from the ports, since the AXI slave accepts one write every 10 cycles, so only the timestamp assertion covers it.
 - Mutants that survive (`make ci`, `fcda5d2`): in the counter partition `path_live` stuck at 1 (it needs an enable of one cycle, which the AXI slave cannot produce) and the `configured` term of one counter stuck at 1 (that term only stops the two increments already in the match pipeline when SELECT goes to off, inside the 4 cycles that the interface leaves free); in the merge bit 29 of the `LOST` read (it needs 2^29 losses; `make lost-saturation` covers it) and the inverted reset term of the leave registers' gate (it changes only the state at power-up); at the top `u_bridge.axi_running` stuck at 1 (not visible with legal reset lengths), the reset term of an input queue's watermark (unused while its valid bit is clear) and the null-hold term in the record output (it moves a record by a cycle, which the specification leaves free).
 - The record output's check 'credit returned with none outstanding' fired in 5 of 48 runs of a trial that started every register at a random value instead of X, since the reset pipeline then starts in a random state. The bench starts from X and does not see it. Sign-off's gate-level runs of the top start from seeded values, and 12 of its 24 runs stop on this check at 1 ns from seed 1 (`route-r5`). It is not yet known whether the check arms too early or the RTL is at fault; mending either changes the partitions' RTL and so their layouts.
-- The final counter partition's ECO route stopped with DRT-1231 (a pin without an access point) on a scan enable pin. The ECO now removes that net's wires and routes again in the same session (`ee7315a`); the second route ended after 64 passes with 389 spacing violations on clock nets (148 on M1, 222 on M2), which carry a wider non-default spacing that sign-off does not hold them to. Sign-off's DRC on two draws of 36 windows found no marker outside the stock rules, and M1 spacing is one of those. The flow passes a database with the router's remaining violations on rather than stopping.
+- The final counter partition's ECO route stopped with DRT-1231 (a pin without an access point) on a scan enable pin. The ECO now removes that net's wires and routes again in the same session (`ee7315a`); the second route ended after 64 passes with 389 spacing violations on clock nets (148 on M1, 222 on M2), which carry a wider non-default spacing that sign-off does not hold them to. Sign-off's DRC on three draws of 36 windows (the whole run, `--seed 2` and `--seed 3`) found no marker outside the stock rules, and M1 spacing is one of those. The flow passes a database with the router's remaining violations on rather than stopping.
 - The merge's setup miss and the flat one are the same path: an input queue entry's clock gate sits early in the tree (about 174 ps) while `src0_valid` arrives on a budget that counts from the registers' mean (369 ps), and the ICG's setup is 83 ps on a slow enable. The ECO's sizing reached -26.4 ps on its estimate, and the routed result is -44.2 ps.
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up, so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
 
