@@ -195,8 +195,9 @@ if {($setup >= 0 && $hold >= 0 && $electrical == 0) || $setup < -$eco_setup_limi
   global_connect
   global_route -end_incremental
   # The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch: in
-  # run route-r5 the scan enable pin of a flop beside a new hold buffer in the final counter partition. That net's
-  # wires are removed as well and the route runs again, at most eco_route_attempts times in all.
+  # run route-r5 the scan enable pin of a flop in the final counter partition. That net's wires are removed as well
+  # and the route runs again in this session, at most eco_route_attempts times in all. There the second route
+  # ended with 389 spacing violations on clock nets, so a retry in a session of its own may serve better.
   set eco_route_attempts 4
   for {set attempt 1} {1} {incr attempt} {
     set route [list detailed_route -save_guide_updates -output_drc $out/reports/eco_drc.rpt -verbose 1]
