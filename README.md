@@ -33,7 +33,7 @@ Run `route-r5` rebuilt every level from synthesis on the RTL of `a53adb9`, with 
 | idle power, profiling off and drained | at most 14% of full load | 9.61% (4.27 of 44.48 mW; 14.70% in `route-r3`, before the register windows' clock gates) | `tests/power`, `route-r5` |
 | static IR drop | 1% in a partition, 2% at the top | 0.23% (`crux_sched`), 0.27% (`crux_merge`), top 0.63% | sign-off, `route-r5` |
 
-What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci` at `fcda5d2`); the final revision's throughput; the counter partition, signed off in both revisions on the RTL of `a53adb9` (SIGNOFF PASS, run `route-r5`), the final one with its pins, pin order and outline frozen to the base's; the merge's routed layout, which passes 24 checks of its sign-off; the top's routed layout on both partitions' final views, whose timing, electrical, DRC and LVS checks pass; the flat clock insertion and skew; idle power (9.61%); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `fcda5d2` in 19 min 41 s, and at `ee7315a` in 57 min 13 s at the lowest priority beside three layouts).
+What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci` at `fcda5d2`); the final revision's throughput; the counter partition, signed off in both revisions on the RTL of `a53adb9` (SIGNOFF PASS, run `route-r5`), the final one with its pins, pin order and outline frozen to the base's; the merge's routed layout, which passes 24 checks of its sign-off; the top's routed layout on both partitions' final views, whose timing, electrical, DRC and LVS checks pass; the flat clock insertion and skew; idle power (9.61%); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `fcda5d2` in 19 min 41 s, at `ee7315a` in 57 min 13 s at the lowest priority beside three layouts, and at `eafd17e` in 17 min 54 s; the commits after `eafd17e` change the README, the run record and a comment in `flow/eco.tcl`, and `make ci` was not run on them).
 
 What is open, each with its figure in `signoff/pending`: the merge's setup (-44.2 ps at its input queue entries' gate enables from `src0_valid`), its clock slew at TT (68.7 ps against 60 at 7 pins) and one pin 0.3 ps over the slew limit; the top's gate-level runs (12 of 24 stop at 1 ns on the counter partition's credit check) and its levels check, which waits for the merge; flat setup (-14.6 ps, the merge's path); the final revision's merge and top, which were not laid out in `route-r5`; the placed-cell count (140,582 against about 117,000). Not yet done: the release run and release 1.0.
 
