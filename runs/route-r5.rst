@@ -225,7 +225,8 @@ Top, base revision
 The top was built twice in this pass. The first, on the merge's global-route views while the merge routed
 (``crux_merge.views_from=route_global``), routed with no violation and passed its ECO at +35.3 / +4.4 ps; it
 showed that the top's flow runs in about 35 minutes here, and it is not the top that was signed off. The
-second was built from synthesis on both partitions' final views once the merge's ECO had finished
+second was built on both partitions' final views, from its floorplan (its synthesis does not read the views and was
+reused; floorplan to GDS 00:16 to 00:56), once the merge's ECO had finished
 (``make build/base/crux_pmu/final/crux_pmu.gds``, flow of ``ee7315a``)::
 
     stage                     setup (ps)   hold (ps)   notes

@@ -10,7 +10,7 @@ The routed top, base revision (run `route-r5`): the four counter partitions and 
 
 RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since then the partitions' protocol checks wait for their unit's reset (`ec5defb`, gate-level simulation in run `route-r2`), each of the merge's input queues registers its bound (`a64db54`, the merge's setup miss in `route-r2`), the register windows' flops went behind clock gates (`7eb519b`, idle power), and the counter match stage registers its stall reason and slot mask with its mode (`a53adb9`, a bench test that failed on the RTL before it: a SELECT switched from a stall reason to an event bit counted the new code's low bits as a stall reason for one cycle).
 
-Run `route-r5` rebuilt every level from synthesis on the RTL of `a53adb9`, with global-route adjustments per layer (`3d2b536`, `60a8391`), on `route-r4`'s outline (340.848 x 169.29 um, 2.01:1). The machine of its first attempt was replaced, and its build folder lost, before any of those layouts finished, so every layout figure of `route-r5` comes from the rebuild on a 15-core machine with 48 GB. The counter partition passes its whole sign-off run in both revisions (SIGNOFF PASS: 28 checks in the base, 29 in the final, whose frozen check holds its pins, pin order and outline to the base's). The merge routes in 1 h 33 min with no violation and passes 24 checks of its whole run, but misses setup by 44.2 ps at its input queue entries' gate enables from `src0_valid` (SIGNOFF FAIL, on that and on three pending rows that the new layout had made stale; with those rows removed, a second run of slack, gatesim, clocks and electrical with its own output folder read them as open, open, passed and open). The top, laid out on both partitions' final views in 35 minutes, passes 25 checks of its whole run, timing among them (setup +13.4 ps, hold +1.8 ps) with DRC clean and LVS passed (SIGNOFF FAIL, on three pending rows that the new layout had made stale, since removed; open: its gate-level runs, which stop on a counter partition's credit check at start-up, and its levels check, which waits for the merge). Across the levels, flat timing meets clock insertion (532.0 ps against 595) and skew (58.3 ps against 100) and misses setup by 14.6 ps on the merge's path; idle power is 9.61% of full load against 14%. The final revision's merge and top were not laid out in this pass. The record is `runs/route-r5.rst`; earlier passes are in `runs/route-r4.rst`, `runs/route-r3.rst` and `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r5`: synthesis and the partitions' layouts at `fcda5d2`, the merge's and final counter partition's ECOs and the top at `ee7315a`, and the whole sign-off runs and own checks on those builds.
+Run `route-r5` rebuilt every level from synthesis on the RTL of `a53adb9`, with global-route adjustments per layer (`3d2b536`, `60a8391`), on `route-r4`'s outline (340.848 x 169.29 um, 2.01:1). The machine of its first attempt was replaced, and its build folder lost, before any of those layouts finished, so every layout figure of `route-r5` comes from the rebuild on a 15-core machine with 48 GB. The counter partition passes its whole sign-off run in both revisions (SIGNOFF PASS: 28 checks in the base, 29 in the final, whose frozen check holds its pins, pin order and outline to the base's). The merge routes in 1 h 33 min with no violation and passes 24 checks of its whole run, but misses setup by 44.2 ps at its input queue entries' gate enables from `src0_valid` (SIGNOFF FAIL, on that and on three pending rows that the new layout had made stale; with those rows removed, a second run of slack, gatesim, clocks and electrical with its own output folder read slack open, gatesim passed, clocks open and electrical open). The top, laid out again on both partitions' final views (floorplan to GDS in about 40 minutes, its synthesis reused), passes 25 checks of its whole run, timing among them (setup +13.4 ps, hold +1.8 ps) with DRC clean and LVS passed (SIGNOFF FAIL, on three pending rows that the new layout had made stale, since removed; open: its gate-level runs, which stop on a counter partition's credit check at start-up, and its levels check, which waits for the merge). Across the levels, flat timing meets clock insertion (532.0 ps against 595) and skew (58.3 ps against 100) and misses setup by 14.6 ps on the merge's path; idle power is 9.61% of full load against 14%. The final revision's merge and top were not laid out in this pass. The record is `runs/route-r5.rst`; earlier passes are in `runs/route-r4.rst`, `runs/route-r3.rst` and `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r5`: synthesis and the partitions' layouts at `fcda5d2`, the merge's and final counter partition's ECOs and the top at `ee7315a`, and the whole sign-off runs and own checks on those builds.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
