@@ -108,11 +108,17 @@ module crux_record_fifo (
   end
 
   // Write into a full FIFO
-  // The check waits until the reset has been seen, since a gate-level run starts every
-  // register unknown, the reset pipeline's too. The gated clock runs during the reset.
+  // The check arms once the unit's reset has been low for 5 cycles in a row, the length of the
+  // reset path (specification, Resets). A gate-level run starts every register at a random value,
+  // the reset pipelines' too, and these can show a low of up to 2 cycles that rises again before
+  // the reset itself arrives. The gated clock runs during the reset.
   bit reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
-  always @(posedge fifo_clk) if (!rst_n) reset_seen <= 1'b1;
+  always @(posedge fifo_clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 4) reset_seen <= 1'b1;
+  end
 
   always @(posedge fifo_clk) begin
     if (rst_n && write_valid) begin
