@@ -22,6 +22,53 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_cl
   -balance_levels -repair_clock_nets
 detailed_placement
 
+# Long leaves
+# A gated branch with few registers spread far apart can get leaves much wider than the cluster diameter. In the
+# merge a leaf of a counter's configuration clock reached registers 52 um from its buffer, and their clock slew
+# at TT was 68.7 ps against 60 (run route-r5). Where a level sets clock_leaf_reach (um), the sinks of a tree net
+# farther than that from its driver get a buffer of their own, one for each side of the driver that they lie on,
+# halfway between the driver and their centre. The branch balancing below then sees the added delay.
+if {[info exists clock_leaf_reach]} {
+  set leaf_buffer BUFx8_ASAP7_75t_[lindex $vt_flavours 0]
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match clknet* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    set sides {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) <= $clock_leaf_reach * 1000} continue
+      set side [expr {abs($x - $dx) > abs($y - $dy) ? ($x > $dx ? "east" : "west") : ($y > $dy ? "north" : "south")}]
+      dict lappend sides $side [list [$iterm getInst] [[$iterm getMTerm] getName] $x $y]
+    }
+    dict for {side sinks} $sides {
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach sink $sinks {
+        lassign $sink inst term x y
+        lappend pins [get_pins [$inst getName]/$term]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set location [list [expr {($dx + $sx / [llength $sinks]) / 2000.0}] [expr {($dy + $sy / [llength $sinks]) / 2000.0}]]
+      puts [format "leaf %s: %d sinks to the %s, buffer at %.1f %.1f" [$net getName] [llength $sinks] $side {*}$location]
+      incr split
+      insert_buffer -buffer_cell $leaf_buffer -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins -location $location \
+        -buffer_name clock_leaf_buffer_$split -net_name clock_leaf_net_$split
+    }
+  }
+  detailed_placement
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints
@@ -31,8 +78,12 @@ report_clock_skew
 # Gated branches
 # The tree builder balances the branches behind clock gates only coarsely, and a large gated branch can reach
 # its registers 40 ps or more before the rest, which the paths into it lose. Each branch whose registers' mean
-# latency lies more than clock_branch_tolerance below the mean of all registers of its clock gets a buffer at
-# its gate's output, one a round.
+# latency lies more than clock_branch_tolerance below the mean of all registers of its clock gets a buffer, one
+# a round. The buffer goes ahead of the gate, on its clock pin alone, and not at its output: the registers see
+# the same delay either way, and the gate's enable check, which is timed to the gate's own clock pin, gets the
+# later clock. With the buffers at the gates' outputs, the merge's input queue entry gates were clocked at
+# 174 ps against their registers' 369 ps mean and their enables from src0_valid missed setup by 44.2 ps (run
+# route-r5).
 proc branch_gate {pin} {
   for {set depth 0} {$depth < 12} {incr depth} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
@@ -74,15 +125,21 @@ proc branch_means {} {
 
 set branch_buffer BUFx4_ASAP7_75t_[lindex $vt_flavours 0]
 set inserted 0
+proc delay_gate {gate} {
+  global branch_buffer inserted
+  incr inserted
+  set pin [get_pins $gate/CLK]
+  insert_buffer -buffer_cell $branch_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+    -buffer_name clock_branch_delay_$inserted -net_name clock_branch_net_$inserted
+}
+
 for {set round 1} {$round <= $clock_branch_rounds} {incr round} {
   set early {}
   dict for {gate deficit} [branch_means] {
     if {$deficit > $clock_branch_tolerance} {
       lappend early $gate
       puts [format "branch %s %.1f ps early, round %d" $gate $deficit $round]
-      incr inserted
-      insert_buffer -buffer_cell $branch_buffer -net [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]] \
-        -buffer_name clock_branch_delay_$inserted -net_name clock_branch_net_$inserted
+      delay_gate $gate
     }
   }
   if {![llength $early]} {
@@ -94,7 +151,7 @@ for {set round 1} {$round <= $clock_branch_rounds} {incr round} {
 # Late branches
 # A level can clock a gated branch later than its clock's mean on purpose, where every path into the branch's
 # registers is long and every path out of them is short. clock_branch_offsets pairs a gate's instance name with
-# the most lateness allowed in ps. A buffer goes in at the gate's output while one more buffer's delay keeps the
+# the most lateness allowed in ps. A buffer goes in ahead of the gate while one more buffer's delay keeps the
 # branch within that bound.
 if {[info exists clock_branch_offsets]} {
   set steps {}
@@ -107,9 +164,7 @@ if {[info exists clock_branch_offsets]} {
         set step [expr {[dict exists $steps $gate] ? [dict get $steps $gate] : 20.0}]
         if {$lateness + $step > $offset} continue
         puts [format "branch %s %.1f ps late, at most %.1f, round %d" $gate $lateness $offset $round]
-        incr inserted
-        insert_buffer -buffer_cell $branch_buffer -net [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]] \
-          -buffer_name clock_branch_delay_$inserted -net_name clock_branch_net_$inserted
+        delay_gate $gate
         dict set added $gate $lateness
       }
     }
