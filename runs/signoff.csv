@@ -32,30 +32,30 @@ crux_pmu-base,wire_length_um,206237
 crux_sched-base,bench_capture_latency_cycles,2
 crux_sched-base,bench_drain_cycles_per_counter,1
 crux_sched-base,bench_trace_records_per_cycle,1
-crux_sched-base,cell_area_um2,3362.15
+crux_sched-base,cell_area_um2,3394.46
 crux_sched-base,core_area_um2,7377.25
 crux_sched-base,die_area_um2,7558.27
 crux_sched-base,excepted_endpoints,0
 crux_sched-base,exceptions,2
-crux_sched-base,hold_slack_ns,0.003229
+crux_sched-base,hold_slack_ns,0.004322
 crux_sched-base,period_ns,0.888889
-crux_sched-base,power_mw,13.0023
-crux_sched-base,setup_slack_ns,0.018311
-crux_sched-base,synth_cells,20647
+crux_sched-base,power_mw,13.0583
+crux_sched-base,setup_slack_ns,0.01854
+crux_sched-base,synth_cells,20927
 crux_sched-base,timed_endpoints,15902
-crux_sched-base,wire_length_um,151518
+crux_sched-base,wire_length_um,156336
 crux_sched-final,bench_capture_latency_cycles,2
 crux_sched-final,bench_drain_cycles_per_counter,1
 crux_sched-final,bench_trace_records_per_cycle,1
-crux_sched-final,cell_area_um2,3654.1
+crux_sched-final,cell_area_um2,3644.46
 crux_sched-final,core_area_um2,7377.25
 crux_sched-final,die_area_um2,7558.27
 crux_sched-final,excepted_endpoints,0
 crux_sched-final,exceptions,2
-crux_sched-final,hold_slack_ns,0.000639
+crux_sched-final,hold_slack_ns,0.00232
 crux_sched-final,period_ns,0.888889
-crux_sched-final,power_mw,13.132
-crux_sched-final,setup_slack_ns,0.005343
-crux_sched-final,synth_cells,22332
+crux_sched-final,power_mw,13.1912
+crux_sched-final,setup_slack_ns,0.014977
+crux_sched-final,synth_cells,22189
 crux_sched-final,timed_endpoints,17074
-crux_sched-final,wire_length_um,179761
+crux_sched-final,wire_length_um,178412
