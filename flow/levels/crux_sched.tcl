@@ -61,6 +61,7 @@ set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
 set clock_branch_tolerance 15
+set clock_leaf_reach 40
 set clock_branch_rounds 4
 set hold_margin 10
 # Bound on repair_timing's -max_iterations after the tree. The merge still ran 1,123 iterations under it, in
