@@ -229,6 +229,61 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 7,995 (own)
      - 1,051 (own)
+   * - ``route-r6``
+     - ``a057401``, sign-off ``74495aa``
+     - ``crux_sched``
+     - GDS, SIGNOFF PASS
+     - +18.5 (sign-off)
+     - 0 (flow)
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 23,124
+     - 3,394
+   * - ``route-r6``
+     - ``a057401``
+     - ``crux_sched`` final
+     - GDS, SIGNOFF FAIL (clock slew at TT, 67.2 ps at 3 pins)
+     - +15.0 (sign-off)
+     - 0 (flow)
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 24,811
+     - 3,645
+   * - ``route-r6``
+     - ``28e7f96``
+     - ``crux_sched`` final, far-leaf buffers
+     - GDS, SIGNOFF PASS
+     - +7.9 (sign-off)
+     - 0 (flow)
+     - +1.1 (sign-off)
+     - 0
+     - 0
+     - 25,205
+     - 3,675
+   * - ``route-r6``
+     - ``a057401``
+     - ``crux_merge``
+     - ECO route, unfinished at the landing
+     - -27.5 (flow's extraction, before the ECO)
+     - not read
+     - -8.4 (flow's extraction, before the ECO)
+     - 0
+     - 0 after detailed routing; 1,449 after the ECO route's fifth pass
+     - not counted
+     - not read
+   * - ``route-r6``
+     - ``a057401``
+     - ``crux_pmu``, on the merge's global-route views
+     - ECO and final database; not signed off
+     - +38.9 (flow's extraction)
+     - 0 (flow)
+     - +1.3 (flow's extraction)
+     - 0
+     - 0
+     - 7,769 (own)
+     - not read
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
-``route-r4.rst`` and ``route-r5.rst``.
+``route-r4.rst``, ``route-r5.rst`` and ``route-r6.rst``.

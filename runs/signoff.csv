@@ -47,15 +47,15 @@ crux_sched-base,wire_length_um,156336
 crux_sched-final,bench_capture_latency_cycles,2
 crux_sched-final,bench_drain_cycles_per_counter,1
 crux_sched-final,bench_trace_records_per_cycle,1
-crux_sched-final,cell_area_um2,3644.46
+crux_sched-final,cell_area_um2,3674.52
 crux_sched-final,core_area_um2,7377.25
 crux_sched-final,die_area_um2,7558.27
 crux_sched-final,excepted_endpoints,0
 crux_sched-final,exceptions,2
-crux_sched-final,hold_slack_ns,0.00232
+crux_sched-final,hold_slack_ns,0.001085
 crux_sched-final,period_ns,0.888889
-crux_sched-final,power_mw,13.1912
-crux_sched-final,setup_slack_ns,0.014977
+crux_sched-final,power_mw,13.2441
+crux_sched-final,setup_slack_ns,0.00786
 crux_sched-final,synth_cells,22189
 crux_sched-final,timed_endpoints,17074
-crux_sched-final,wire_length_um,178412
+crux_sched-final,wire_length_um,180627

@@ -8,24 +8,24 @@ The routed top, base revision (run `route-r5`): the four counter partitions and 
 
 ## Status
 
-RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since then the partitions' protocol checks wait for their unit's reset (`ec5defb`, gate-level simulation in run `route-r2`), each of the merge's input queues registers its bound (`a64db54`, the merge's setup miss in `route-r2`), the register windows' flops went behind clock gates (`7eb519b`, idle power), and the counter match stage registers its stall reason and slot mask with its mode (`a53adb9`, a bench test that failed on the RTL before it: a SELECT switched from a stall reason to an event bit counted the new code's low bits as a stall reason for one cycle).
+RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since then the partitions' protocol checks wait for their unit's reset (`ec5defb`, gate-level simulation in run `route-r2`), each of the merge's input queues registers its bound (`a64db54`, the merge's setup miss in `route-r2`), the register windows' flops went behind clock gates (`7eb519b`, idle power), the counter match stage registers its stall reason and slot mask with its mode (`a53adb9`, a bench test that failed on the RTL before it), and the partitions' checks arm only after 5 cycles of reset in a row (`de8aac1`, the top's gate-level runs in `route-r5`, which stopped on a credit check that armed on one low cycle of a reset pipeline started at a random value).
 
-Run `route-r5` rebuilt every level from synthesis on the RTL of `a53adb9`, with global-route adjustments per layer (`3d2b536`, `60a8391`), on `route-r4`'s outline (340.848 x 169.29 um, 2.01:1). The machine of its first attempt was replaced, and its build folder lost, before any of those layouts finished, so every layout figure of `route-r5` comes from the rebuild on a 15-core machine with 48 GB. The counter partition passes its whole sign-off run in both revisions (SIGNOFF PASS: 28 checks in the base, 29 in the final, whose frozen check holds its pins, pin order and outline to the base's). The merge routes in 1 h 33 min with no violation and passes 24 checks of its whole run, but misses setup by 44.2 ps at its input queue entries' gate enables from `src0_valid` (SIGNOFF FAIL, on that and on three pending rows that the new layout had made stale; with those rows removed, a second run of slack, gatesim, clocks and electrical with its own output folder read slack open, gatesim passed, clocks open and electrical open). The top, laid out again on both partitions' final views (floorplan to GDS in about 40 minutes, its synthesis reused), passes 25 checks of its whole run, timing among them (setup +13.4 ps, hold +1.8 ps) with DRC clean and LVS passed (SIGNOFF FAIL, on three pending rows that the new layout had made stale, since removed; open: its gate-level runs, which stop on a counter partition's credit check at start-up, and its levels check, which waits for the merge). Across the levels, flat timing meets clock insertion (532.0 ps against 595) and skew (58.3 ps against 100) and misses setup by 14.6 ps on the merge's path; idle power is 9.61% of full load against 14%. The final revision's merge and top were not laid out in this pass. The record is `runs/route-r5.rst`; earlier passes are in `runs/route-r4.rst`, `runs/route-r3.rst` and `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r5`: synthesis and the partitions' layouts at `fcda5d2`, the merge's and final counter partition's ECOs and the top at `ee7315a`, and the whole sign-off runs and own checks on those builds.
+Run `route-r6` laid every level out again on the RTL of `de8aac1` and the clock-tree changes of `a057401`: a gated branch's balancing buffers go ahead of its gate, so that the gate's enable is checked against the later clock, and the merge (and, from `28e7f96`, the counter partition) gives its far leaf sinks a buffer of their own. The counter partition passes its whole sign-off run in the base revision (SIGNOFF PASS, 28 checks, setup +18.5 ps, hold +4.3 ps, at `74495aa`). Its final revision failed only its clock slew at TT (67.2 ps against 60 at 3 pins, a far leaf), and was laid out again with the far-leaf buffers that the merge uses (`28e7f96`): its whole run then gave SIGNOFF PASS (29 checks, the frozen check among them; setup +7.9 ps, hold +1.1 ps, clock slew 39.7 ps). The merge routed with no violation in 2 h 21 min, and on its own extraction the entry gates' enables that missed by 44.2 ps in `route-r5` now meet by 31.5 ps; its worst paths before the ECO are the register read data (-27.5 ps) and the leave registers (-13.0 ps), which the ECO's repair brought to +0.015 ps on its estimate. Its ECO route goes over the whole die again and had not finished at the landing (2,560, 756, 3,287, 1,492 and 1,449 violations after five passes), so the merge has no sign-off run on its `route-r6` layout. The top was laid out on the counter partition's final views and the merge's global-route views (ECO at +38.9 / +1.3 ps on the flow's extraction); its sign-off needs the merge's final views and was not run in this pass. The top's gate-level runs, which stopped at 1 ns in `route-r5`, pass 24 of 24 on `route-r5`'s top netlists with the checks of `de8aac1` (a `--only gatesim` run). The record is `runs/route-r6.rst`; earlier passes are in `runs/route-r5.rst` to `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r6`: every layout from the flow of `a057401` (the final counter partition's second layout from `28e7f96`), the counter partition's sign-off runs at `74495aa` and `28e7f96`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` +18.3 ps (base) and +5.3 ps (final); `crux_merge` -44.2 ps at 10 of 12,641 endpoints, the input queue entries' gate enables from `src0_valid`; top +13.4 ps | sign-off, `route-r5` |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` +3.2 ps (base) and +0.6 ps (final); `crux_merge` +2.2 ps; top +1.8 ps | sign-off, `route-r5` |
-| detailed route | no violation | 0 at every level by sign-off's routing and DRC checks. By the router's own count 0 at every level (`crux_sched` in 35 min, final 59 min, `crux_merge` in 1 h 33 min, the top in 26 min), except the final counter partition's ECO route, which ended with 389 spacing violations on clock nets | `route-r5` |
-| global route overflow | none | 0 at every level | `route-r5` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` +18.5 ps (base) and +7.9 ps (final); `crux_merge` not signed off in `route-r6` (its ECO route had not finished): on the flow's own extraction before the ECO -27.5 ps at the register read data, the entry gates' enables +31.5 ps (`route-r5` sign-off: -44.2 ps there); top not signed off in `route-r6` (`route-r5`: +13.4 ps) | sign-off, `route-r6`; the merge's by `report_checks` on its routed database |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` +4.3 ps (base) and +1.1 ps (final); `crux_merge` -8.4 ps before its ECO on the flow's extraction, not signed off; top not signed off in `route-r6` (`route-r5`: +1.8 ps) | sign-off, `route-r6` |
+| detailed route | no violation | 0 by the router's own count at every level of `route-r6` (`crux_sched` in 1 h 7 min, final 1 h 7 min, `crux_merge` in 2 h 21 min, the top in 41 min, with up to four routes sharing 15 cores); the counter partition's ECO routes ended at 0 (the final's of `route-r5` left 389). The merge's ECO route had not finished at the landing (2,560, 756, 3,287, 1,492 and 1,449 violations after five passes); 0 by sign-off's routing and DRC checks at the counter partition | `route-r6` |
+| global route overflow | none | 0 at every level | `route-r6` |
 | trace throughput, every source backlogged | 1 record per cycle | 1.0 in both revisions (the final's 0.9992 came from the bench's stimulus, which left no scheduler source backlogged) | bench `workload`, `ca3a0f4` |
 | drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `ca3a0f4` |
 | capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `ca3a0f4` |
-| placed cells, all levels | about 117,000 | 4 x 22,662 (`crux_sched`), 41,939 (`crux_merge`) and the top's own 7,995, 140,582 (20% over) in all, at the floor of 12 counters; by class in `signoff/pending` | sign-off's count and `make cells-LEVEL`, `route-r5` |
-| counter partition utilization | 51% (base), 55% (final) | 49.99% (base), 54.28% (final) | `flow/measure.py`, `route-r5` |
+| placed cells, all levels | about 117,000 | `route-r6`: 23,124 per counter partition and 7,769 of the top's own; the merge's routed database was not counted before its ECO finished (41,939 in `route-r5`), 142,204 in all with that figure (22% over), at the floor of 12 counters; by class in `signoff/pending` | sign-off's count and `make cells-LEVEL`, `route-r6` and `route-r5` |
+| counter partition utilization | 51% (base), 55% (final) | 50.47% (base), 54.58% (final) | `flow/measure.py`, `route-r6` |
 | merge utilization | 53% | 53.04% | `flow/measure.py`, `route-r5` |
 | scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top) | `route-r4` floorplan check, `route-r2` |
-| SLVT share | at most 35% of cells | 9.23% (counter partition), 10.02% (final counter partition), 8.33% (merge), 9.27% (top's own cells) | `flow/measure.py`, `route-r5` |
+| SLVT share | at most 35% of cells | 8.33% (counter partition), 9.48% (final counter partition); 8.33% (merge) and 9.27% (top's own cells) in `route-r5` | `flow/measure.py`, `route-r6` and `route-r5` |
 | outline | about 2:1, long side north | 340.848 x 169.29 um, 2.01:1 | `route-r4` floorplan; `flow/measure.py` read 2.35:1 on `route-r3` and failed |
 | clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 532.0 ps, axi_clk 537.9 ps (627.7 and 643.6 ps in `route-r3`) | `flow/flat_timing.py`, `route-r5` |
 | clock skew, flat | at most 100 ps | core_clk 58.3 ps (109.7 ps in `route-r3`), axi_clk 20.0 ps | `flow/flat_timing.py`, `route-r5` |
@@ -33,22 +33,22 @@ Run `route-r5` rebuilt every level from synthesis on the RTL of `a53adb9`, with 
 | idle power, profiling off and drained | at most 14% of full load | 9.61% (4.27 of 44.48 mW; 14.70% in `route-r3`, before the register windows' clock gates) | `tests/power`, `route-r5` |
 | static IR drop | 1% in a partition, 2% at the top | 0.23% (`crux_sched`), 0.27% (`crux_merge`), top 0.63% | sign-off, `route-r5` |
 
-What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci` at `fcda5d2`); the final revision's throughput; the counter partition, signed off in both revisions on the RTL of `a53adb9` (SIGNOFF PASS, run `route-r5`), the final one with its pins, pin order and outline frozen to the base's; the merge's routed layout, which passes 24 checks of its sign-off; the top's routed layout on both partitions' final views, whose timing, electrical, DRC and LVS checks pass; the flat clock insertion and skew; idle power (9.61%); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `fcda5d2` in 19 min 41 s, at `ee7315a` in 57 min 13 s at the lowest priority beside three layouts, and at `eafd17e` in 17 min 54 s; the commits after `eafd17e` change the README, the run record and a comment in `flow/eco.tcl`, and `make ci` was not run on them).
+What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci`); the final revision's throughput; the counter partition, signed off in the base revision on the RTL of `de8aac1` (SIGNOFF PASS, run `route-r6`), and in the final revision with the far-leaf buffers of `28e7f96` (SIGNOFF PASS, run `route-r6`), its pins, pin order and outline frozen to the base's; the top's gate-level runs (24 of 24 on `route-r5`'s netlists with the checks of `de8aac1`); the merge's entry-gate setup paths (+31.5 ps on the routed `route-r6` database, on the flow's own extraction); the flat clock insertion and skew and idle power, in `route-r5` (532.0 ps, 58.3 ps, 9.61%); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `74495aa`, at the lowest priority beside the merge's ECO; the commits after it change the counter partition's tree setting, the pending list, the README and the run records).
 
-What is open, each with its figure in `signoff/pending`: the merge's setup (-44.2 ps at its input queue entries' gate enables from `src0_valid`), its clock slew at TT (68.7 ps against 60 at 7 pins) and one pin 0.3 ps over the slew limit; the top's gate-level runs (12 of 24 stop at 1 ns on the counter partition's credit check) and its levels check, which waits for the merge; flat setup (-14.6 ps, the merge's path); the final revision's merge and top, which were not laid out in `route-r5`; the placed-cell count (140,582 against about 117,000). Not yet done: the release run and release 1.0.
+What is open, each with its figure in `signoff/pending` where sign-off has read it: the merge's `route-r6` ECO route, which had not finished at the landing, so that the merge and the top have no sign-off run on their `route-r6` layouts (the pending rows for the merge's setup, clock slew and electrical limits still carry `route-r5`'s figures); the merge's register read data and leave register paths (-27.5 and -13.0 ps before its ECO); the top's levels check, which waits for the merge; flat setup (-14.6 ps in `route-r5`, the merge's entry-gate path, not run again); the final revision's merge and top, which were not laid out; the placed-cell count (about 142,200 against about 117,000). Not yet done: the release run and release 1.0.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
-- The merge routes in 1 h 33 min (`route-r5`: 17,596, 2,968, 2,650, 102, 6 and 0 violations), against 3 h 54 min in `route-r2` and an unfinished route in `route-r4`; the global-route adjustments of 0.35 on M2 and 0.3 on M3 leave pin access more room. Its ECO route, which goes over the whole die (see below), took 1 h 19 min.
-- Detailed routing took 35 min for the counter partition, 1 h 33 min for the merge and 26 min for the top (`route-r5`, 8 threads, with two or three layouts sharing 15 cores).
-- The ECO's wire-removal loop finds little to remove, because the repair commands remove the wires of the nets that they change themselves; it only finds the nets of cells that the electrical repair resized (211 in the merge's ECO of `route-r5`). The ECO's detailed route still works over the whole die: the merge's started at 2,503 violations and took 1 h 19 min.
-- Idle power reads 9.61% of full load in `route-r5`, the first layout with the register windows' clock gates (14.70% in `route-r3`). The breakdown in `tests/power/breakdown.rst` is still `route-r3`'s and was not made again on `route-r5`: there the clock tree above the closed gates took 4.28 of the idle 6.76 mW, 1.62 mW of it the tree builder's latency padding, which `route-r5` still carries; that padding needs a delay of its own at the root of the ungated registers, since the tree builder's `-no_insertion_delay` alone spread the counter partition's registers over 174 ps.
-- The trunk's balance overshoots by 13.6 ps at the top's own registers (485.1 ps against a target of 471.5 ps in `route-r5`), since the first round counts the top's delay buffers at an assumed 20 ps each.
-- `LOST` saturation is tested by a unit bench of the register window (`make lost-saturation`, 140 s), since the top-level bench cannot reach 2^32 losses in its time. An enable shorter than 5 cycles cannot be produced from the ports, since the AXI slave accepts one write every 10 cycles, so only the timestamp assertion covers it.
-- Mutants that survive (`make ci`, `fcda5d2`): in the counter partition `path_live` stuck at 1 (it needs an enable of one cycle, which the AXI slave cannot produce) and the `configured` term of one counter stuck at 1 (that term only stops the two increments already in the match pipeline when SELECT goes to off, inside the 4 cycles that the interface leaves free); in the merge bit 29 of the `LOST` read (it needs 2^29 losses; `make lost-saturation` covers it) and the inverted reset term of the leave registers' gate (it changes only the state at power-up); at the top `u_bridge.axi_running` stuck at 1 (not visible with legal reset lengths), the reset term of an input queue's watermark (unused while its valid bit is clear) and the null-hold term in the record output (it moves a record by a cycle, which the specification leaves free).
-- The record output's check 'credit returned with none outstanding' fired in 5 of 48 runs of a trial that started every register at a random value instead of X, since the reset pipeline then starts in a random state. The bench starts from X and does not see it. Sign-off's gate-level runs of the top start from seeded values, and 12 of its 24 runs stop on this check at 1 ns from seed 1 (`route-r5`). It is not yet known whether the check arms too early or the RTL is at fault; mending either changes the partitions' RTL and so their layouts.
-- The final counter partition's ECO route stopped with DRT-1231 (a pin without an access point) on a scan enable pin. The ECO now removes that net's wires and routes again in the same session (`ee7315a`); the second route ended after 64 passes with 389 spacing violations on clock nets (148 on M1, 222 on M2), which carry a wider non-default spacing that sign-off does not hold them to. Sign-off's DRC on three draws of 36 windows (the whole run, `--seed 2` and `--seed 3`) found no marker outside the stock rules, and M1 spacing is one of those. The flow passes a database with the router's remaining violations on rather than stopping.
-- The merge's setup miss and the flat one are the same path: an input queue entry's clock gate sits early in the tree (about 174 ps) while `src0_valid` arrives on a budget that counts from the registers' mean (369 ps), and the ICG's setup is 83 ps on a slow enable. The ECO's sizing reached -26.4 ps on its estimate, and the routed result is -44.2 ps.
+- The merge's ECO route goes over the whole die. In `route-r6` it rerouted 173 nets and read 2,560, 756 and 3,287 violations after its first three passes, about 16 minutes each; `route-r5`'s took 1 h 19 min (2,503, 782, 749, 22, 2, 2 and 0). The ECO's wire-removal loop finds little to remove, because the repair commands remove the wires of the nets that they change themselves.
+- Detailed routing took 1 h 7 min for the counter partition, 2 h 21 min for the merge and 41 min for the top (`route-r6`, 8 threads, with up to four routes sharing 15 cores; `route-r5`: 35 min, 1 h 33 min and 26 min with fewer beside them).
+- The top of `route-r6` was laid out on the merge's global-route views, whose clock insertion reads higher than the final views' (345.2 ps behind the merge's pin), so its trunk's balance at the merge rests on that estimate until a top is built on the merge's final views.
+- The counter partition's base revision was signed off at `74495aa`, before `28e7f96` set its far-leaf reach. A base laid out at `28e7f96` would buffer its far leaf sinks too; that layout was not made in this pass, so `make` at `28e7f96` or later lays the base out again from its tree stage.
+- The partition checks' new cycle counters are not synthesized, but they changed the order in which ABC met the cells: the counter partition synthesized to 20,929 cells against 20,649 in `route-r5`, with the same flops.
+- Idle power reads 9.61% of full load in `route-r5`; the breakdown in `tests/power/breakdown.rst` is still `route-r3`'s. There the clock tree above the closed gates took 4.28 of the idle 6.76 mW, 1.62 mW of it the tree builder's latency padding.
+- `LOST` saturation is tested by a unit bench of the register window (`make lost-saturation`), since the top-level bench cannot reach 2^32 losses in its time. An enable shorter than 5 cycles cannot be produced from the ports, since the AXI slave accepts one write every 10 cycles, so only the timestamp assertion covers it.
+- Mutants that survive: in the counter partition `path_live` stuck at 1 (it needs an enable of one cycle, which the AXI slave cannot produce) and the `configured` term of one counter stuck at 1 (that term only stops the two increments already in the match pipeline when SELECT goes to off, inside the 4 cycles that the interface leaves free), in `route-r6`'s runs; in the merge bit 29 of the `LOST` read (it needs 2^29 losses; `make lost-saturation` covers it) and the inverted reset term of the leave registers' gate (it changes only the state at power-up); at the top `u_bridge.axi_running` stuck at 1 (not visible with legal reset lengths), the reset term of an input queue's watermark (unused while its valid bit is clear) and the null-hold term in the record output (it moves a record by a cycle, which the specification leaves free), in `make ci` at `fcda5d2`.
+- The partitions' checks now arm after 5 cycles of reset in a row. A reset shorter than 5 cycles is outside the interface, and such a reset leaves the checks unarmed rather than failing.
+- The final counter partition's ECO route of `route-r5` ended with 389 spacing violations on clock nets, which sign-off's DRC on three draws of windows did not flag. In `route-r6` the final's first ECO route ended at 0 after passes of 390 and 355 violations on the same kind of nets, and the ECO of its second layout changed nothing; the cause, which clock nets with a non-default spacing near the supply rails point to, was not found.
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up, so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
 
 ## Using it
