@@ -184,9 +184,39 @@ and the eight worst endpoints now::
 These are not sign-off's figures: they rest on the flow's own extraction, before the ECO's repair.
 
 The ECO's route goes over the whole die, as in ``route-r5``, and converged more slowly: 2,560, 756, 3,287,
-1,492 and 1,449 violations after its first five passes, about 16 minutes each. It was still running when this
-pass landed, so the merge has no final database, views or sign-off run from ``route-r6``, and the pending rows
-for the merge's setup, clock slew and electrical limits still carry ``route-r5``'s figures.
+1,492 and 1,449 violations after its first five passes, about 16 minutes each. In its sixth pass it stopped with
+DRT-1231 (no access point) on ``u_shared.counts[382]_reg/SI``; the retry in the same session removed the wires
+of that pin's net and routed again, 755, 722 and then 720 violations for the rest of its 64 passes, in 1 h 4 min.
+The flow passed that database on, and the merge's final database, GDS and views were written near the end of
+the pass, too late for a whole sign-off run of the merge or the top before the landing. Of the router's 720 remaining violations, 649 are metal spacing and 27 are
+shorts; 639 involve clock nets, which carry a wider non-default spacing, 443 lie on M2 and 229 on M1. The
+merge's clock insertion from its final view reads 349.7 ps behind its pin, against the 345.2 ps of the
+global-route view on which the top was laid out.
+
+With no time left for a whole run, slack, clocks, electrical and routing were run on the merge's final database
+(``signoff run signoff/crux_merge.toml -D variant=base --only slack,clocks,electrical,routing --out
+build/signoff-extra/merge_r6 -j 6``)::
+
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.004425 ns (at least 0), u_shared.g_counter[10].u_counter.increment_reg/QN to
+          u_shared.u_window.losses_registered[10]_reg/D; 4 of 12641 endpoints miss, by 0.006803 ns in all
+    FAIL  electrical   13 of 14 items passed
+          fail pending/slew/*/SS: nothing fails under the pending row crux_merge:electrical:slew/*/SS
+    PASS  routing      6 of 6 items passed
+    FAIL  clocks       10 of 11 items passed
+          fail pending/slew/*/TT: nothing fails under the pending row crux_merge:clocks:slew/*/TT
+
+Setup misses by 4.4 ps at 4 endpoints (-4.4, -1.0, -0.9 and -0.5 ps), the shared counters' loss registers and
+the register read data, where ``route-r5`` missed by 44.2 ps at 10; the entry gates no longer appear among them.
+Hold passes in every mode and corner (+1.6 ps at FF). The clock slew at TT, 68.7 ps at 7 pins in ``route-r5``,
+and the electrical limits now pass, so their pending rows were removed, and sign-off's routing check passes on the router's 720 remaining violations, as it did on the final
+counter partition's 389 in ``route-r5``. The bench, gate-level runs, DRC, LVS, IR drop and the other checks were
+not run on this layout.
+
+The merge's final database holds 41,237 placed cells (25,322 logic, 6,199 flops, 1,503 clock cells, 4,784 hold
+buffers, 809 port buffers and 2,620 other repair buffers, by ``make cells-crux_merge``); ``flow/measure.py``
+reads 52.27% utilization (53% planned) and 15.74% SLVT (8.33% in ``route-r5``; the cause of the rise was not
+looked into).
 
 Top, base revision
 ------------------
@@ -194,9 +224,9 @@ Top, base revision
 The top was laid out on the counter partition's final views and the merge's global-route views
 (``make finish-crux_pmu crux_merge.views_from=route_global``), beside the merge's detailed route, so that its
 sign-off could start once the merge's final views were written. Its synthesis ran again on the RTL of
-``de8aac1`` and gave the same 2,054 cells. Its sign-off, which reads the merge's final views, was to start once
-those were written, and did not run in this pass, since the merge's ECO had not finished. A top built by
-``make`` with its defaults reads the merge's final views for its layout too, and was not built in this pass::
+``de8aac1`` and gave the same 2,054 cells. Its sign-off reads the merge's final views, which were written only
+near the end of the pass. A top built by ``make`` with its defaults reads the merge's final views for its layout
+too, and was not built in this pass::
 
     stage                     setup (ps)   hold (ps)   notes
     synthesis                                          2,054 cells
@@ -220,6 +250,18 @@ The trunk balanced in two rounds::
     clock trunk round 2 top registers 480.2 ps, target 472.8 ps
 
 The merge's registers are counted here at 345.2 ps behind its pin, from its global-route view.
+
+Once the merge's final views were written, slack, clocks and electrical were run on the top against them
+(``signoff run signoff/crux_pmu.toml -D variant=base --only slack,clocks,electrical --out
+build/signoff-extra/top_r6 -j 6``)::
+
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=0.88889 setup_slack_ns=0.03214 hold_slack_ns=0.000804
+
+Setup +32.1 ps and hold +0.8 ps on the merge's final views. The rest of the top's sign-off (its bench and
+gate-level runs on the new netlist, DRC, LVS, IR drop, levels) was not run on this layout.
 
 Own checks
 ----------

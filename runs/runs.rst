@@ -265,21 +265,21 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
    * - ``route-r6``
      - ``a057401``
      - ``crux_merge``
-     - ECO route, unfinished at the landing
-     - -27.5 (flow's extraction, before the ECO)
-     - not read
-     - -8.4 (flow's extraction, before the ECO)
+     - GDS; --only slack, clocks, electrical, routing: setup open
+     - -4.4 (sign-off, --only)
+     - -6.8 (sign-off, --only)
+     - +1.6 (sign-off, --only)
      - 0
-     - 0 after detailed routing; 1,449 after the ECO route's fifth pass
-     - not counted
+     - 0 after detailed routing; 720 by the router after the ECO, 0 by sign-off's routing check
+     - 41,237
      - not read
    * - ``route-r6``
      - ``a057401``
      - ``crux_pmu``, on the merge's global-route views
-     - ECO and final database; not signed off
-     - +38.9 (flow's extraction)
-     - 0 (flow)
-     - +1.3 (flow's extraction)
+     - final database; --only slack, clocks, electrical passed
+     - +32.1 (sign-off, --only)
+     - 0 (sign-off, --only)
+     - +0.8 (sign-off, --only)
      - 0
      - 0
      - 7,769 (own)

@@ -10,22 +10,22 @@ The routed top, base revision (run `route-r5`): the four counter partitions and 
 
 RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since then the partitions' protocol checks wait for their unit's reset (`ec5defb`, gate-level simulation in run `route-r2`), each of the merge's input queues registers its bound (`a64db54`, the merge's setup miss in `route-r2`), the register windows' flops went behind clock gates (`7eb519b`, idle power), the counter match stage registers its stall reason and slot mask with its mode (`a53adb9`, a bench test that failed on the RTL before it), and the partitions' checks arm only after 5 cycles of reset in a row (`de8aac1`, the top's gate-level runs in `route-r5`, which stopped on a credit check that armed on one low cycle of a reset pipeline started at a random value).
 
-Run `route-r6` laid every level out again on the RTL of `de8aac1` and the clock-tree changes of `a057401`: a gated branch's balancing buffers go ahead of its gate, so that the gate's enable is checked against the later clock, and the merge (and, from `28e7f96`, the counter partition) gives its far leaf sinks a buffer of their own. The counter partition passes its whole sign-off run in the base revision (SIGNOFF PASS, 28 checks, setup +18.5 ps, hold +4.3 ps, at `74495aa`). Its final revision failed only its clock slew at TT (67.2 ps against 60 at 3 pins, a far leaf), and was laid out again with the far-leaf buffers that the merge uses (`28e7f96`): its whole run then gave SIGNOFF PASS (29 checks, the frozen check among them; setup +7.9 ps, hold +1.1 ps, clock slew 39.7 ps). The merge routed with no violation in 2 h 21 min, and on its own extraction the entry gates' enables that missed by 44.2 ps in `route-r5` now meet by 31.5 ps; its worst paths before the ECO are the register read data (-27.5 ps) and the leave registers (-13.0 ps), which the ECO's repair brought to +0.015 ps on its estimate. Its ECO route goes over the whole die again and had not finished at the landing (2,560, 756, 3,287, 1,492 and 1,449 violations after five passes), so the merge has no sign-off run on its `route-r6` layout. The top was laid out on the counter partition's final views and the merge's global-route views (ECO at +38.9 / +1.3 ps on the flow's extraction); its sign-off needs the merge's final views and was not run in this pass. The top's gate-level runs, which stopped at 1 ns in `route-r5`, pass 24 of 24 on `route-r5`'s top netlists with the checks of `de8aac1` (a `--only gatesim` run). The record is `runs/route-r6.rst`; earlier passes are in `runs/route-r5.rst` to `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r6`: every layout from the flow of `a057401` (the final counter partition's second layout from `28e7f96`), the counter partition's sign-off runs at `74495aa` and `28e7f96`.
+Run `route-r6` laid every level out again on the RTL of `de8aac1` and the clock-tree changes of `a057401`: a gated branch's balancing buffers go ahead of its gate, so that the gate's enable is checked against the later clock, and the merge (and, from `28e7f96`, the counter partition) gives its far leaf sinks a buffer of their own. The counter partition passes its whole sign-off run in the base revision (SIGNOFF PASS, 28 checks, setup +18.5 ps, hold +4.3 ps, at `74495aa`). Its final revision failed only its clock slew at TT (67.2 ps against 60 at 3 pins, a far leaf), and was laid out again with the far-leaf buffers that the merge uses (`28e7f96`): its whole run then gave SIGNOFF PASS (29 checks, the frozen check among them; setup +7.9 ps, hold +1.1 ps, clock slew 39.7 ps). The merge routed with no violation in 2 h 21 min, and on its own extraction the entry gates' enables that missed by 44.2 ps in `route-r5` now meet by 31.5 ps; its worst paths before the ECO are the register read data (-27.5 ps) and the leave registers (-13.0 ps), which the ECO's repair brought to +0.015 ps on its estimate. Its ECO route goes over the whole die again; it stopped on DRT-1231, retried, and ended with 720 of the router's own violations (639 of them on clock nets), which sign-off's routing check passes. Slack, clocks, electrical and routing were run on that final database (a `--only` run): setup misses by 4.4 ps at 4 endpoints (the shared counters' loss registers and the register read data; -44.2 ps at 10 in `route-r5`), hold, the clock slew at TT and the electrical limits pass. The merge's whole sign-off run was not made in this pass. The top was laid out on the counter partition's final views and the merge's global-route views; run against the merge's final views, its slack, clocks and electrical checks pass (setup +32.1 ps, hold +0.8 ps, a `--only` run), and the rest of its sign-off was not run in this pass. The top's gate-level runs, which stopped at 1 ns in `route-r5`, pass 24 of 24 on `route-r5`'s top netlists with the checks of `de8aac1` (a `--only gatesim` run). The record is `runs/route-r6.rst`; earlier passes are in `runs/route-r5.rst` to `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r6`: every layout from the flow of `a057401` (the final counter partition's second layout from `28e7f96`), the counter partition's sign-off runs at `74495aa` and `28e7f96`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` +18.5 ps (base) and +7.9 ps (final); `crux_merge` not signed off in `route-r6` (its ECO route had not finished): on the flow's own extraction before the ECO -27.5 ps at the register read data, the entry gates' enables +31.5 ps (`route-r5` sign-off: -44.2 ps there); top not signed off in `route-r6` (`route-r5`: +13.4 ps) | sign-off, `route-r6`; the merge's by `report_checks` on its routed database |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` +4.3 ps (base) and +1.1 ps (final); `crux_merge` -8.4 ps before its ECO on the flow's extraction, not signed off; top not signed off in `route-r6` (`route-r5`: +1.8 ps) | sign-off, `route-r6` |
-| detailed route | no violation | 0 by the router's own count at every level of `route-r6` (`crux_sched` in 1 h 7 min, final 1 h 7 min, `crux_merge` in 2 h 21 min, the top in 41 min, with up to four routes sharing 15 cores); the counter partition's ECO routes ended at 0 (the final's of `route-r5` left 389). The merge's ECO route had not finished at the landing (2,560, 756, 3,287, 1,492 and 1,449 violations after five passes); 0 by sign-off's routing and DRC checks at the counter partition | `route-r6` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` +18.5 ps (base) and +7.9 ps (final); `crux_merge` -4.4 ps at 4 of 12,641 endpoints, the shared counters' loss registers and the register read data (-44.2 ps at 10 in `route-r5`; the entry gates' enables now meet); top +32.1 ps | sign-off, `route-r6`; the merge's and the top's from `--only` runs on their final databases |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` +4.3 ps (base) and +1.1 ps (final); `crux_merge` +1.6 ps; top +0.8 ps | sign-off, `route-r6`; the merge's and the top's from `--only` runs |
+| detailed route | no violation | 0 by sign-off's routing check at the counter partition (both revisions) and the merge, with DRC clean at the counter partition. By the router's own count 0 after detailed routing at every level of `route-r6` (`crux_sched` in 1 h 7 min, final 1 h 7 min, `crux_merge` in 2 h 21 min, the top in 41 min, with up to four routes sharing 15 cores); the counter partition's ECO routes end at 0 (the final's of `route-r5` left 389), and the merge's ECO route, after a DRT-1231 retry, left 720 (639 on clock nets, 27 shorts) | `route-r6` |
 | global route overflow | none | 0 at every level | `route-r6` |
 | trace throughput, every source backlogged | 1 record per cycle | 1.0 in both revisions (the final's 0.9992 came from the bench's stimulus, which left no scheduler source backlogged) | bench `workload`, `ca3a0f4` |
 | drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `ca3a0f4` |
 | capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `ca3a0f4` |
-| placed cells, all levels | about 117,000 | `route-r6`: 23,124 per counter partition and 7,769 of the top's own; the merge's routed database was not counted before its ECO finished (41,939 in `route-r5`), 142,204 in all with that figure (22% over), at the floor of 12 counters; by class in `signoff/pending` | sign-off's count and `make cells-LEVEL`, `route-r6` and `route-r5` |
+| placed cells, all levels | about 117,000 | 4 x 23,124 (`crux_sched`), 41,237 (`crux_merge`) and the top's own 7,769, 141,502 (21% over) in all, at the floor of 12 counters; by class in `runs/route-r6.rst` | sign-off's count and `make cells-LEVEL`, `route-r6` |
 | counter partition utilization | 51% (base), 55% (final) | 50.47% (base), 54.58% (final) | `flow/measure.py`, `route-r6` |
-| merge utilization | 53% | 53.04% | `flow/measure.py`, `route-r5` |
+| merge utilization | 53% | 52.27% | `flow/measure.py`, `route-r6` |
 | scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top) | `route-r4` floorplan check, `route-r2` |
-| SLVT share | at most 35% of cells | 8.33% (counter partition), 9.48% (final counter partition); 8.33% (merge) and 9.27% (top's own cells) in `route-r5` | `flow/measure.py`, `route-r6` and `route-r5` |
+| SLVT share | at most 35% of cells | 8.33% (counter partition), 9.48% (final counter partition), 15.74% (merge); 9.27% (top's own cells) in `route-r5` | `flow/measure.py`, `route-r6` and `route-r5` |
 | outline | about 2:1, long side north | 340.848 x 169.29 um, 2.01:1 | `route-r4` floorplan; `flow/measure.py` read 2.35:1 on `route-r3` and failed |
 | clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 532.0 ps, axi_clk 537.9 ps (627.7 and 643.6 ps in `route-r3`) | `flow/flat_timing.py`, `route-r5` |
 | clock skew, flat | at most 100 ps | core_clk 58.3 ps (109.7 ps in `route-r3`), axi_clk 20.0 ps | `flow/flat_timing.py`, `route-r5` |
@@ -35,11 +35,11 @@ Run `route-r6` laid every level out again on the RTL of `de8aac1` and the clock-
 
 What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci`); the final revision's throughput; the counter partition, signed off in the base revision on the RTL of `de8aac1` (SIGNOFF PASS, run `route-r6`), and in the final revision with the far-leaf buffers of `28e7f96` (SIGNOFF PASS, run `route-r6`), its pins, pin order and outline frozen to the base's; the top's gate-level runs (24 of 24 on `route-r5`'s netlists with the checks of `de8aac1`); the merge's entry-gate setup paths (+31.5 ps on the routed `route-r6` database, on the flow's own extraction); the flat clock insertion and skew and idle power, in `route-r5` (532.0 ps, 58.3 ps, 9.61%); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `74495aa`, at the lowest priority beside the merge's ECO; the commits after it change the counter partition's tree setting, the pending list, the README and the run records).
 
-What is open, each with its figure in `signoff/pending` where sign-off has read it: the merge's `route-r6` ECO route, which had not finished at the landing, so that the merge and the top have no sign-off run on their `route-r6` layouts (the pending rows for the merge's setup, clock slew and electrical limits still carry `route-r5`'s figures); the merge's register read data and leave register paths (-27.5 and -13.0 ps before its ECO); the top's levels check, which waits for the merge; flat setup (-14.6 ps in `route-r5`, the merge's entry-gate path, not run again); the final revision's merge and top, which were not laid out; the placed-cell count (about 142,200 against about 117,000). Not yet done: the release run and release 1.0.
+What is open, each with its figure in `signoff/pending` where sign-off has read it: the merge's setup (-4.4 ps at 4 endpoints, `route-r6`) and the whole sign-off runs of the merge and the top on their `route-r6` layouts, which were not made (their `--only` runs of slack, clocks, electrical and routing are in `runs/route-r6.rst`); the router's 720 violations left by the merge's ECO route; the top's levels check, which waits for the merge; flat timing, idle power and scan shift, not run again on `route-r6` (flat setup -14.6 ps in `route-r5`, the merge's entry-gate path); the final revision's merge and top, which were not laid out; the placed-cell count (141,502 against about 117,000). Not yet done: the release run and release 1.0.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
-- The merge's ECO route goes over the whole die. In `route-r6` it rerouted 173 nets and read 2,560, 756 and 3,287 violations after its first three passes, about 16 minutes each; `route-r5`'s took 1 h 19 min (2,503, 782, 749, 22, 2, 2 and 0). The ECO's wire-removal loop finds little to remove, because the repair commands remove the wires of the nets that they change themselves.
+- The merge's ECO route goes over the whole die. In `route-r6` it rerouted 173 nets, read 2,560, 756, 3,287, 1,492 and 1,449 violations in passes of about 16 minutes, stopped on DRT-1231 (no access point on `u_shared.counts[382]_reg/SI`), and its retry in the same session ended after 64 passes with 720 of the router's own violations (649 metal spacing and 27 shorts; 639 on clock nets, which carry a wider non-default spacing that sign-off's routing check does not hold them to), the ECO stage taking 2 h 1 min in all; `route-r5`'s took 1 h 19 min to 0. The flow passes such a database on; the DRC of the merge's whole sign-off run, which would judge the shorts, was not run on it. The ECO's wire-removal loop finds little to remove, because the repair commands remove the wires of the nets that they change themselves.
 - Detailed routing took 1 h 7 min for the counter partition, 2 h 21 min for the merge and 41 min for the top (`route-r6`, 8 threads, with up to four routes sharing 15 cores; `route-r5`: 35 min, 1 h 33 min and 26 min with fewer beside them).
 - The top of `route-r6` was laid out on the merge's global-route views, whose clock insertion reads higher than the final views' (345.2 ps behind the merge's pin), so its trunk's balance at the merge rests on that estimate until a top is built on the merge's final views.
 - The counter partition's base revision was signed off at `74495aa`, before `28e7f96` set its far-leaf reach. A base laid out at `28e7f96` would buffer its far leaf sinks too; that layout was not made in this pass, so `make` at `28e7f96` or later lays the base out again from its tree stage.
