@@ -16,8 +16,9 @@ its head selection armed at the first clock edge that saw their unit's reset low
 register at a seeded value, the reset pipelines' too, and a pipeline can show a low cycle and rise again before
 the reset from the port arrives; the credit check then saw a credit from a merge register that had not yet been
 reset. The checks now arm once their unit's reset has been low for 5 cycles in a row, the length of the reset
-path that the specification gives (Resets). No pipeline stage of a partition can show more than 2 spurious low
-cycles before the port's reset reaches it. The checks are not synthesized, but the new counters changed the order
+path that the specification gives (Resets). By the depth of the reset pipelines (two top stages and one in the
+partition), no partition can show more than 2 spurious low cycles before the port's reset reaches it; this is
+reasoned from the RTL, and no simulation forced each starting state. The checks are not synthesized, but the new counters changed the order
 of the cells that ABC sees, so the counter partition synthesized to 20,929 cells against 20,649, and the merge to
 36,110, and every level was laid out again.
 

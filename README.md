@@ -33,7 +33,7 @@ Run `route-r6` laid every level out again on the RTL of `de8aac1` and the clock-
 | idle power, profiling off and drained | at most 14% of full load | 9.61% (4.27 of 44.48 mW; 14.70% in `route-r3`, before the register windows' clock gates) | `tests/power`, `route-r5` |
 | static IR drop | 1% in a partition, 2% at the top | 0.23% (`crux_sched`), 0.27% (`crux_merge`), top 0.63% | sign-off, `route-r5` |
 
-What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci`); the final revision's throughput; the counter partition, signed off in the base revision on the RTL of `de8aac1` (SIGNOFF PASS, run `route-r6`), and in the final revision with the far-leaf buffers of `28e7f96` (SIGNOFF PASS, run `route-r6`), its pins, pin order and outline frozen to the base's; the top's gate-level runs (24 of 24 on `route-r5`'s netlists with the checks of `de8aac1`); the merge's entry-gate setup paths (+31.5 ps on the routed `route-r6` database, on the flow's own extraction); the flat clock insertion and skew and idle power, in `route-r5` (532.0 ps, 58.3 ps, 9.61%); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `74495aa`, at the lowest priority beside the merge's ECO; the commits after it change the counter partition's tree setting, the pending list, the README and the run records).
+What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci` at `fcda5d2`; `make ci` passed again at `74495aa`); the final revision's throughput; the counter partition, signed off in the base revision on the RTL of `de8aac1` (SIGNOFF PASS, run `route-r6`), and in the final revision with the far-leaf buffers of `28e7f96` (SIGNOFF PASS, run `route-r6`), its pins, pin order and outline frozen to the base's; the top's gate-level runs (24 of 24 on `route-r5`'s netlists with the checks of `de8aac1`); the merge's entry-gate setup paths (+31.5 ps on the routed `route-r6` database, on the flow's own extraction); the flat clock insertion and skew and idle power, in `route-r5` (532.0 ps, 58.3 ps, 9.61%); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `74495aa`, at the lowest priority beside the merge's ECO; the commits after it change the counter partition's tree setting, the pending list, the README and the run records).
 
 What is open, each with its figure in `signoff/pending` where sign-off has read it: the merge's setup (-4.4 ps at 4 endpoints, `route-r6`) and the whole sign-off runs of the merge and the top on their `route-r6` layouts, which were not made (their `--only` runs of slack, clocks, electrical and routing are in `runs/route-r6.rst`); the router's 720 violations left by the merge's ECO route; the top's levels check, which waits for the merge; flat timing, idle power and scan shift, not run again on `route-r6` (flat setup -14.6 ps in `route-r5`, the merge's entry-gate path); the final revision's merge and top, which were not laid out; the placed-cell count (141,502 against about 117,000). Not yet done: the release run and release 1.0.
 
@@ -41,7 +41,7 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 
 - The merge's ECO route goes over the whole die. In `route-r6` it rerouted 173 nets, read 2,560, 756, 3,287, 1,492 and 1,449 violations in passes of about 16 minutes, stopped on DRT-1231 (no access point on `u_shared.counts[382]_reg/SI`), and its retry in the same session ended after 64 passes with 720 of the router's own violations (649 metal spacing and 27 shorts; 639 on clock nets, which carry a wider non-default spacing that sign-off's routing check does not hold them to), the ECO stage taking 2 h 1 min in all; `route-r5`'s took 1 h 19 min to 0. The flow passes such a database on; the DRC of the merge's whole sign-off run, which would judge the shorts, was not run on it. The ECO's wire-removal loop finds little to remove, because the repair commands remove the wires of the nets that they change themselves.
 - Detailed routing took 1 h 7 min for the counter partition, 2 h 21 min for the merge and 41 min for the top (`route-r6`, 8 threads, with up to four routes sharing 15 cores; `route-r5`: 35 min, 1 h 33 min and 26 min with fewer beside them).
-- The top of `route-r6` was laid out on the merge's global-route views, whose clock insertion reads higher than the final views' (345.2 ps behind the merge's pin), so its trunk's balance at the merge rests on that estimate until a top is built on the merge's final views.
+- The top of `route-r6` was laid out on the merge's global-route views, which put the merge's registers 345.2 ps behind its pin against 349.7 ps in its final views, so the trunk's balance at the merge rests on that estimate until a top is built on the merge's final views.
 - The counter partition's base revision was signed off at `74495aa`, before `28e7f96` set its far-leaf reach. A base laid out at `28e7f96` would buffer its far leaf sinks too; that layout was not made in this pass, so `make` at `28e7f96` or later lays the base out again from its tree stage.
 - The partition checks' new cycle counters are not synthesized, but they changed the order in which ABC met the cells: the counter partition synthesized to 20,929 cells against 20,649 in `route-r5`, with the same flops.
 - Idle power reads 9.61% of full load in `route-r5`; the breakdown in `tests/power/breakdown.rst` is still `route-r3`'s. There the clock tree above the closed gates took 4.28 of the idle 6.76 mW, 1.62 mW of it the tree builder's latency padding.
