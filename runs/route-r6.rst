@@ -268,8 +268,24 @@ Own checks
 ----------
 
 ``make reset-x`` passed on the RTL and the base revision's synthesized netlists, and ``make lost-saturation``
-passed (BENCH PASS). Flat timing, idle power, scan shift and the top's and merge's measures need the merge's
-final database and were not run in this pass; their figures stay ``route-r5``'s.
+passed (BENCH PASS). Flat timing ran last, at ``9cca538``, on the final databases of all three levels (``python3
+flow/flat_timing.py --build build/base --out build/base/flat --jobs 2``, the command of ``make flat``, called
+directly so that make would not lay out the top again on the merge's final views)::
+
+    flat func SS setup path 1 slack_ps -2.8 from u_merge/u_shared.g_counter[10].u_counter.increment_reg/CLK
+        to u_merge/u_shared.u_window.losses_registered[10]_reg/D inside u_merge
+    flat clock core_clk insertion_ps 571.2 skew_ps 103.9 sinks 21788
+    flat clock core_clk level u_merge sinks 6203 insertion_ps 571.2 spread_ps 103.9 mean_ps 505.1 entry_ps 125.4
+    flat clock core_clk level u_sched0 sinks 3788 insertion_ps 531.1 spread_ps 50.0 mean_ps 504.2 entry_ps 187.2
+    flat clock axi_clk insertion_ps 537.1 skew_ps 18.9 sinks 105
+    fail func SS: setup WNS -2.8 ps
+    fail core_clk: skew 103.9 ps over 100 ps
+    flat FAIL
+
+Hold is met in both modes at SS and FF. The skew miss is the spread of the merge's own registers, 103.9 ps,
+against 50.0 ps in a counter partition; the merge's far-leaf and branch buffers of this pass are the first place
+to look, and this was not yet done. Idle power, scan shift and the top's measure were not run in this pass;
+their figures stay ``route-r5``'s.
 
 CI
 --

@@ -27,15 +27,15 @@ Run `route-r6` laid every level out again on the RTL of `de8aac1` and the clock-
 | scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top) | `route-r4` floorplan check, `route-r2` |
 | SLVT share | at most 35% of cells | 8.33% (counter partition), 9.48% (final counter partition), 15.74% (merge); 9.27% (top's own cells) in `route-r5` | `flow/measure.py`, `route-r6` and `route-r5` |
 | outline | about 2:1, long side north | 340.848 x 169.29 um, 2.01:1 | `route-r4` floorplan; `flow/measure.py` read 2.35:1 on `route-r3` and failed |
-| clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 532.0 ps, axi_clk 537.9 ps (627.7 and 643.6 ps in `route-r3`) | `flow/flat_timing.py`, `route-r5` |
-| clock skew, flat | at most 100 ps | core_clk 58.3 ps (109.7 ps in `route-r3`), axi_clk 20.0 ps | `flow/flat_timing.py`, `route-r5` |
+| clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 571.2 ps, axi_clk 537.1 ps (532.0 and 537.9 ps in `route-r5`) | `flow/flat_timing.py`, `route-r6` at `9cca538` |
+| clock skew, flat | at most 100 ps | core_clk 103.9 ps, a miss, all of it the spread of the merge's registers (58.3 ps in `route-r5`), axi_clk 18.9 ps | `flow/flat_timing.py`, `route-r6` at `9cca538` |
 | channels between partitions | at most 12 um | 11.664 um, all four | `route-r4` floorplan, `route-r3` measured |
 | idle power, profiling off and drained | at most 14% of full load | 9.61% (4.27 of 44.48 mW; 14.70% in `route-r3`, before the register windows' clock gates) | `tests/power`, `route-r5` |
 | static IR drop | 1% in a partition, 2% at the top | 0.23% (`crux_sched`), 0.27% (`crux_merge`), top 0.63% | sign-off, `route-r5` |
 
-What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci` at `fcda5d2`; `make ci` passed again at `74495aa`); the final revision's throughput; the counter partition, signed off in the base revision on the RTL of `de8aac1` (SIGNOFF PASS, run `route-r6`), and in the final revision with the far-leaf buffers of `28e7f96` (SIGNOFF PASS, run `route-r6`), its pins, pin order and outline frozen to the base's; the top's gate-level runs (24 of 24 on `route-r5`'s netlists with the checks of `de8aac1`); the merge's entry-gate setup paths (+31.5 ps on the routed `route-r6` database, on the flow's own extraction); the flat clock insertion and skew and idle power, in `route-r5` (532.0 ps, 58.3 ps, 9.61%); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `74495aa`, at the lowest priority beside the merge's ECO; the commits after it change the counter partition's tree setting, the pending list, the README and the run records).
+What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 28 and 27 of 30 in `make ci` at `fcda5d2`; `make ci` passed again at `74495aa`); the final revision's throughput; the counter partition, signed off in the base revision on the RTL of `de8aac1` (SIGNOFF PASS, run `route-r6`), and in the final revision with the far-leaf buffers of `28e7f96` (SIGNOFF PASS, run `route-r6`), its pins, pin order and outline frozen to the base's; the top's gate-level runs (24 of 24 on `route-r5`'s netlists with the checks of `de8aac1`); the merge's entry-gate setup paths (+31.5 ps on the routed `route-r6` database, on the flow's own extraction); the flat clock insertion (571.2 ps in `route-r6`) and idle power (9.61% in `route-r5`); the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`make ci` passed from a clean clone with an empty HOME at `74495aa`, at the lowest priority beside the merge's ECO; the commits after it change the counter partition's tree setting, the pending list, the README and the run records).
 
-What is open, each with its figure in `signoff/pending` where sign-off has read it: the merge's setup (-4.4 ps at 4 endpoints, `route-r6`) and the whole sign-off runs of the merge and the top on their `route-r6` layouts, which were not made (their `--only` runs of slack, clocks, electrical and routing are in `runs/route-r6.rst`); the router's 720 violations left by the merge's ECO route; the top's levels check, which waits for the merge; flat timing, idle power and scan shift, not run again on `route-r6` (flat setup -14.6 ps in `route-r5`, the merge's entry-gate path); the final revision's merge and top, which were not laid out; the placed-cell count (141,502 against about 117,000). Not yet done: the release run and release 1.0.
+What is open, each with its figure in `signoff/pending` where sign-off has read it: the merge's setup (-4.4 ps at 4 endpoints, `route-r6`) and the whole sign-off runs of the merge and the top on their `route-r6` layouts, which were not made (their `--only` runs of slack, clocks, electrical and routing are in `runs/route-r6.rst`); the router's 720 violations left by the merge's ECO route; the top's levels check, which waits for the merge; flat timing (`route-r6`: setup -2.8 ps inside the merge and core_clk skew 103.9 ps against 100, the spread of the merge's registers; insertion 571.2 ps and hold met); idle power and scan shift, not run again on `route-r6`; the final revision's merge and top, which were not laid out; the placed-cell count (141,502 against about 117,000). Not yet done: the release run and release 1.0.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
