@@ -26,10 +26,34 @@ detailed_placement
 # A gated branch with few registers spread far apart can get leaves much wider than the cluster diameter. In the
 # merge a leaf of a counter's configuration clock reached registers 52 um from its buffer, and their clock slew
 # at TT was 68.7 ps against 60 (run route-r5). Where a level sets clock_leaf_reach (um), the sinks of a tree net
-# farther than that from its driver get a buffer of their own, one for each side of the driver that they lie on,
-# halfway between the driver and their centre. The branch balancing below then sees the added delay.
+# farther than that from its driver get a driver of their own, one for each side of the driver that they lie on,
+# halfway between the driver and their centre. The new driver is a copy of the leaf's buffer on the same input
+# net, so the far sinks keep the leaf's depth. A buffer behind the leaf's driver, as in run route-r6, clocked them
+# about 20 ps after the rest of their leaf: the merge's latest 40 registers, up to 443 ps against a mean of
+# 381 ps, which made most of the flat skew's 103.9 ps.
+proc clone_leaf_driver {driver pins location name} {
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || ![string match BUF* [$master getName]]} {
+    error "clock leaf [[$driver getNet] getName]: driver [$inst getName] is not a buffer"
+  }
+  set clone [odb::dbInst_create $block $master ${name}_driver]
+  [$clone findITerm A] connect [$input getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$clone findITerm Y] connect $net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $clone setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
+  $clone setPlacementStatus PLACED
+}
+
 if {[info exists clock_leaf_reach]} {
-  set leaf_buffer BUFx8_ASAP7_75t_[lindex $vt_flavours 0]
   set split 0
   foreach net [$block getNets] {
     if {![string match clknet* [$net getName]]} continue
@@ -60,10 +84,10 @@ if {[info exists clock_leaf_reach]} {
         set sy [expr {$sy + $y}]
       }
       set location [list [expr {($dx + $sx / [llength $sinks]) / 2000.0}] [expr {($dy + $sy / [llength $sinks]) / 2000.0}]]
-      puts [format "leaf %s: %d sinks to the %s, buffer at %.1f %.1f" [$net getName] [llength $sinks] $side {*}$location]
       incr split
-      insert_buffer -buffer_cell $leaf_buffer -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins -location $location \
-        -buffer_name clock_leaf_buffer_$split -net_name clock_leaf_net_$split
+      puts [format "leaf %s: %d sinks to the %s, copy of its driver %s at %.1f %.1f" [$net getName] [llength $sinks] \
+        $side [[$driver getInst] getName] {*}$location]
+      clone_leaf_driver $driver $pins $location clock_leaf_$split
     }
   }
   detailed_placement

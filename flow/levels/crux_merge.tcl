@@ -69,7 +69,7 @@ set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
 set clock_branch_tolerance 15
-# Sinks farther than this from their leaf's driver get a buffer of their own. At 40 um it takes 24 sinks of 8
+# Sinks farther than this from their leaf's driver get a copy of that driver. At 40 um it takes 24 sinks of 8
 # nets in run route-r5's tree, among them the 6 registers whose slew at TT was 68.7 ps; at 30 um it would take
 # 172 sinks of 57 nets, most of them input queue entries whose slew was within the limit.
 set clock_leaf_reach 40
