@@ -10,8 +10,13 @@ proc extract_and_read {name} {
   global out corners
   set spef $out/reports/$name.spef
   exec env SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $out/logs/extract_$name.log 2>@1
+  read_extracted $name
+}
+
+proc read_extracted {name} {
+  global out corners
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $out/reports/$name.spef
   }
 }
 
@@ -112,6 +117,144 @@ proc repair_electrical {pass} {
   puts "eco electrical nets [llength [lsort -unique $nets]], drivers resized $resized, buffers inserted $buffered"
 }
 
+# Threshold-voltage swaps
+# ASAP7's flavours of a cell share its outline and pins, so a swap keeps every wire valid and needs no routing.
+# From slowest to fastest: R, L, SL.
+set flavour_speed {R L SL}
+
+proc swapped_master {master step} {
+  global flavour_speed
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $flavour_speed $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavour_speed]} {
+    return ""
+  }
+  set name $stem[lindex $flavour_speed $index]
+  if {![llength [get_lib_cells -quiet */$name]]} {
+    return ""
+  }
+  return $name
+}
+
+# A swapped cell's nets lose their extracted parasitics to the resizer's estimate, on which run route-r6's final
+# counter partition read setup -959 ps after 101 swaps (a trial of run route-r7). A swap changes no wire, so the
+# extracted parasitics are read again after each round.
+
+# Setup by swaps to a faster flavour: every data-path cell of each path that misses setup, the launching register
+# among them, gets the next faster flavour, one step a round. Returns the number of swaps.
+proc setup_swaps {rounds} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set candidates {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set pins {}
+      foreach pin [[$end path] pins] {
+        # Ports have no cell to swap.
+        if {![sta::is_clock $pin] && [get_property $pin direction] eq "output" \
+            && [llength [get_pins -quiet [get_full_name $pin]]]} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+      lappend candidates $pins
+    }
+    set taken {}
+    foreach pins $candidates {
+      foreach name $pins {
+        set cell [get_cells -of_objects [get_pins $name]]
+        set faster [swapped_master [get_property $cell ref_name] 1]
+        if {$faster ne ""} {
+          dict set taken [get_full_name $cell] $faster
+        }
+      }
+    }
+    dict for {cell master} $taken {
+      replace_cell $cell $master
+    }
+    read_extracted eco_before
+    incr swaps [dict size $taken]
+    puts "eco setup swaps round $round: [dict size $taken] cells on [llength $candidates] paths"
+    if {![dict size $taken]} {
+      break
+    }
+  }
+  return $swaps
+}
+
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Hold by swaps to a slower flavour. On each path that misses hold by less than margin_ps, the data-path cell with
+# the most setup slack at its output gets the next slower flavour, where that slack exceeds setup_reserve_ps. The
+# launching register counts as a data-path cell. The cells are chosen by name before any swap, since a swap makes
+# the paths found stale. Returns the number of swaps.
+proc hold_swaps {margin_ps setup_reserve_ps rounds} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set candidates {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
+      set pins {}
+      foreach pin [[$end path] pins] {
+        # Ports have no cell to swap.
+        if {![sta::is_clock $pin] && [get_property $pin direction] eq "output" \
+            && [llength [get_pins -quiet [get_full_name $pin]]]} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+      lappend candidates $pins
+    }
+    if {![llength $candidates]} {
+      break
+    }
+    set taken {}
+    foreach pins $candidates {
+      set best ""
+      set best_slack $setup_reserve_ps
+      foreach name $pins {
+        set pin [get_pins $name]
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $taken [get_full_name $cell]]} {
+          set best ""
+          break
+        }
+        set slower [swapped_master [get_property $cell ref_name] -1]
+        set slack [get_property $pin slack_max]
+        if {$slower ne "" && [string is double -strict $slack] && $slack > $best_slack} {
+          set best [list [get_full_name $cell] $slower]
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        dict set taken {*}$best
+      }
+    }
+    dict for {cell master} $taken {
+      replace_cell $cell $master
+    }
+    read_extracted eco_before
+    incr swaps [dict size $taken]
+    puts "eco hold swaps round $round: [dict size $taken] cells on [llength $candidates] paths"
+    if {![dict size $taken]} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# A cell's master without its flavour, which names its outline and pins
+proc outline_of {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} stem
+  return $stem
+}
+
 extract_and_read eco_before
 lassign [slack_summary] setup hold
 # Slew and capacitance at every loaded corner: the fast corner's pin capacitances make some slews longer there
@@ -119,35 +262,87 @@ lassign [slack_summary] setup hold
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco electrical violations $electrical"
 
-# Repair only where the routed design misses, since every round reroutes. An ECO mends the last few picoseconds.
-# A design that misses setup by more than eco_setup_limit goes back to the placement and tree stages, since the
-# detailed route after any change here takes about an hour on the counter partition. Either way the routed
-# database is passed on as read.
+# Repair only where the routed design misses. An ECO mends the last few picoseconds. A design that misses setup by
+# more than eco_setup_limit goes back to the placement and tree stages, since a detailed route after a change here
+# took up to two hours on the merge (run route-r6); such a database, and one that meets as read, is passed on
+# as read.
 set eco_setup_limit 50
+set eco_hold_margin 2
+set eco_setup_margin 5
 if {$setup < -$eco_setup_limit} {
   puts [format "eco setup miss %.1f ps is beyond %d ps: no repair here" $setup $eco_setup_limit]
 }
-if {($setup >= 0 && $hold >= 0 && $electrical == 0) || $setup < -$eco_setup_limit} {
-  file copy -force $::env(INPUT) $out/13_eco.odb
-} else {
-  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-  global_route -start_incremental
+set met_as_read [expr {$setup >= 0 && $hold >= 0 && $electrical == 0}]
 
-  # Each cell's master and place before the repair
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Each cell's outline, place and orientation before any change. A change of flavour alone keeps the cell's wires.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [outline_of [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
   }
+  return $states
+}
+set before [cell_states]
+
+proc cells_changed {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [outline_of [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set routed [routed_nets]
+if {$setup >= -$eco_setup_limit && !$met_as_read} {
+  # First by swaps alone, which keep the routing: the drivers of nets over their slew or capacitance limit and the
+  # cells of paths that miss setup go to faster flavours, then cells of paths short of hold to slower ones where
+  # setup keeps 15 ps. Hold is taken to the margin of the repair below. These swaps are made by replace_cell with
+  # the global router stopped. repair_timing's own swaps stopped OpenROAD in grt::GlobalRouter::addDirtyNet
+  # without it, and with it the router's incremental end removed the wires of every net on a swapped cell (run
+  # route-r7's trials).
+  foreach pin [electrical_violators] {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction==output"]
+    if {[llength $driver] != 1 || [sta::is_clock [sta::find_pin [get_full_name $driver]]]} continue
+    set cell [get_cells -of_objects $driver]
+    set faster [swapped_master [get_property $cell ref_name] 1]
+    if {$faster ne ""} {
+      puts "eco electrical swap [get_full_name $cell] to $faster"
+      replace_cell [get_full_name $cell] $faster
+    }
+  }
+  read_extracted eco_before
+  puts "eco setup swaps [setup_swaps 2]"
+  puts "eco hold swaps [hold_swaps $eco_hold_margin 15 6]"
+  lassign [slack_summary] setup hold
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco electrical violations $electrical"
+  puts "eco routed nets [routed_nets] of $routed before the swaps"
+}
+if {$met_as_read || $setup < -$eco_setup_limit} {
+  file copy -force $::env(INPUT) $out/13_eco.odb
+} elseif {$setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength [cells_changed $before]] \
+    && [routed_nets] == $routed} {
+  puts "eco met by flavour swaps alone: no routing"
+  write_db $out/13_eco.odb
+} else {
+  global_route -start_incremental
 
   # Up to three passes, since one size step is not always enough on a long wire
   for {set pass 1} {$pass <= 3 && [llength [electrical_violators]]} {incr pass} {
     repair_electrical $pass
   }
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_repair_iterations \
+  # Setup is repaired to a margin, since the rerouted nets come out unlike the router's estimate: run route-r6's
+  # merge repaired to +0.015 ps on that estimate and read -4.4 ps at sign-off.
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $setup_repair_iterations \
       -max_utilization $max_utilization
   }
-  repair_timing -hold -hold_margin 2 -max_utilization $max_utilization -max_buffer_percent 5
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -max_buffer_percent 5
 
   # Only new and resized cells move: the others are locked while the placer legalizes, so that their wires stay
   # valid.
@@ -155,7 +350,7 @@ if {($setup >= 0 && $hold >= 0 && $electrical == 0) || $setup < -$eco_setup_limi
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        && [lindex [dict get $before $name] 0] eq [outline_of [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -167,12 +362,7 @@ if {($setup >= 0 && $hold >= 0 && $electrical == 0) || $setup < -$eco_setup_limi
 
   # The wires of every net on a new, resized or moved cell are removed and routed afresh.
   set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
+  foreach inst [cells_changed $before] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -194,6 +384,25 @@ if {($setup >= 0 && $hold >= 0 && $electrical == 0) || $setup < -$eco_setup_limi
   check_placement -verbose
   global_connect
   global_route -end_incremental
+
+  # Clock nets lose their non-default rule here. Reloaded from the database, the routed clock wires broke that
+  # rule's wider spacing against the supply rails in the router's own check: on run route-r6's final counter
+  # partition, with nothing changed, the router's first pass had reached 132 violations at 30% of the die after
+  # 20 minutes, and the same pass with the rules taken off ended at 0 in 10 minutes (3 threads each); on
+  # route-r6's merge, with the rules off, that pass ended at 0 as well. In route-r6 the merge's ECO route left 720
+  # violations, 639 of them on clock nets. The clock wires keep the spacing that they were routed with; only the
+  # ECO's new wires are held to the LEF's spacing beside them, which is the spacing that sign-off holds every net
+  # to. A change of placement still costs a long route on the merge: after a repair of 19 cells and 54 swaps on
+  # route-r6's merge, the first pass read 2,283 violations (run route-r7's trial), which is why the swaps above
+  # come first.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "eco non-default rules taken off $ndr_nets nets"
   # The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch: in
   # run route-r5 the scan enable pin of a flop in the final counter partition. That net's wires are removed as well
   # and the route runs again in this session, at most eco_route_attempts times in all. There the second route
