@@ -327,6 +327,18 @@ power-breakdown: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds)
 
 .PHONY: power-breakdown
 
+# Clock arrival of every register of a routed level, at SS on its extracted wires
+$(BUILD)/%/reports/clock_spread.log: $(BUILD)/%/14_final.odb flow/clock_spread.tcl \
+		$$(call view_files,$$*) FORCE
+	@mkdir -p $(@D)
+	@env FLOW_DIR=flow LEVEL=$* OUT=$(BUILD)/$* INPUT=$< SDC=constraints/$*.func.sdc VIEWS="$(call views,$*)" \
+		THREADS=$(THREADS) CORNERS=SS SPEF=$(BUILD)/$*/final/$*.spef \
+		openroad -no_init -exit flow/clock_spread.tcl > $@ 2>&1 || { grep -v "ODB-0227\|ODB-0394" $@ | tail -20; exit 1; }
+	@grep "^spread\|^bin" $@
+
+$(foreach level,$(LEVELS),$(eval clock-spread-$(level): $(BUILD)/$(level)/reports/clock_spread.log))
+.PHONY: $(foreach level,$(LEVELS),clock-spread-$(level))
+
 # Placed cells of a routed level by class
 cells-%: $(BUILD)/%/14_final.odb
 	@mkdir -p $(BUILD)/$*/reports
