@@ -32,30 +32,30 @@ crux_pmu-base,wire_length_um,206237
 crux_sched-base,bench_capture_latency_cycles,2
 crux_sched-base,bench_drain_cycles_per_counter,1
 crux_sched-base,bench_trace_records_per_cycle,1
-crux_sched-base,cell_area_um2,3394.46
+crux_sched-base,cell_area_um2,3385.01
 crux_sched-base,core_area_um2,7377.25
 crux_sched-base,die_area_um2,7558.27
 crux_sched-base,excepted_endpoints,0
 crux_sched-base,exceptions,2
-crux_sched-base,hold_slack_ns,0.004322
+crux_sched-base,hold_slack_ns,0.003725
 crux_sched-base,period_ns,0.888889
-crux_sched-base,power_mw,13.0583
-crux_sched-base,setup_slack_ns,0.01854
+crux_sched-base,power_mw,13.0704
+crux_sched-base,setup_slack_ns,0.02341
 crux_sched-base,synth_cells,20927
 crux_sched-base,timed_endpoints,15902
-crux_sched-base,wire_length_um,156336
+crux_sched-base,wire_length_um,156028
 crux_sched-final,bench_capture_latency_cycles,2
 crux_sched-final,bench_drain_cycles_per_counter,1
 crux_sched-final,bench_trace_records_per_cycle,1
-crux_sched-final,cell_area_um2,3674.52
+crux_sched-final,cell_area_um2,3669.1
 crux_sched-final,core_area_um2,7377.25
 crux_sched-final,die_area_um2,7558.27
 crux_sched-final,excepted_endpoints,0
 crux_sched-final,exceptions,2
-crux_sched-final,hold_slack_ns,0.001085
+crux_sched-final,hold_slack_ns,0.002399
 crux_sched-final,period_ns,0.888889
-crux_sched-final,power_mw,13.2441
-crux_sched-final,setup_slack_ns,0.00786
+crux_sched-final,power_mw,13.2573
+crux_sched-final,setup_slack_ns,0.016421
 crux_sched-final,synth_cells,22189
 crux_sched-final,timed_endpoints,17074
-crux_sched-final,wire_length_um,180627
+crux_sched-final,wire_length_um,180270

@@ -1,0 +1,110 @@
+route-r7: far leaf sinks on a copy of their driver, and an ECO that swaps flavours before it reroutes
+======================================================================================================
+
+The seventh pass answers ``route-r6``'s open items: the merge's register spread, which made the flat core_clk
+skew 103.9 ps against 100, and the merge's ECO route, which went over the whole die for two hours and left 720 of
+the router's own violations. It ran on the same 15-core machine with 48 GB, with 4 threads a stage and 8 for
+detailed routing, the RTL of ``de8aac1`` unchanged.
+
+Changes
+-------
+
+Far leaf sinks (``b8f625a``). ``route-r6`` gave the sinks of a clock leaf that lie farther than
+``clock_leaf_reach`` from its driver a BUFx8 behind that driver. In the merge that clocked them about 20 ps after
+the rest of their leaf: on ``route-r6``'s final database and extracted wires at SS, the merge's 6,199 registers
+spread from 350.2 to 443.3 ps (mean 381.1 ps), and the 36 latest, from 420.9 ps up, were all behind such
+buffers, against 420.0 ps for the latest register on an ordinary leaf. Those registers set the top of the flat
+core_clk skew. Now each group of far sinks gets a copy of the leaf's driver, on the driver's own input net and
+placed halfway between the driver and the sinks' centre, so the far sinks keep the leaf's depth. The clock slew
+that the buffers mended in ``route-r5`` and ``route-r6`` stays in the sign-off's clocks check.
+
+ECO by threshold-voltage swaps (``8a91651``). ASAP7's three flavours of a cell share its outline and pins, so a
+swap keeps every wire. The ECO now swaps first: the drivers of nets over their electrical limits and every
+data-path cell of each path that misses setup go one flavour faster (two rounds at most), and then, on each path
+short of hold by the ECO's 2 ps margin, the cell with the most setup slack goes one flavour slower where that
+slack exceeds 15 ps. Where that meets setup, hold and the electrical limits and every net keeps its wires, the
+database is written with no route. Only what the swaps leave goes to the repair that resizes and buffers, now to
+a 5 ps setup margin, and then to the incremental route. Three trials on ``route-r6``'s databases set the form:
+
+- ``repair_timing -sequence vt_swap`` without the global router started stopped OpenROAD in
+  ``grt::GlobalRouter::addDirtyNet``; with it started, the router's incremental end removed the wires of every
+  net on a swapped cell (2 of 2 nets on one swapped buffer of the final counter partition), so a swap made that
+  way needs a route after all. The swaps are made with ``replace_cell`` and the router stopped, and the ECO
+  counts the routed nets before and after.
+- A swapped cell's nets lose their extracted parasitics to the resizer's own estimate: after 101 swaps on the
+  final counter partition, setup read -959 ps. A swap changes no wire, so the extracted parasitics are read
+  again after each round; with that, the same trial (forced to swap paths under 25 ps) read +25.2 ps, hold
+  +2.5 ps, and all 25,266 routed nets kept their wires.
+- On the merge, repair_timing's swaps alone took ``route-r6``'s extracted -27.5 ps to -11.2 ps (35 cells), and
+  hold from -8.4 to +0.4 ps (19 cells).
+
+Clock nets' non-default rules off before an ECO route (``8a91651``). A routed database read back and routed
+again with nothing changed, one pass at 3 threads: the final counter partition of ``route-r6`` had 132
+violations at 30% of the die after 20 minutes with the clock nets' non-default rules in place, and 0 over the
+whole die in 10 minutes with the rules taken off; the merge of ``route-r6`` with the rules off also passed at 0.
+The clock wires keep the spacing that they were routed with, and sign-off holds every net to the LEF's spacing.
+With the rules off, a repair that moves cells still makes the first pass long and dirty: 2,283 violations after
+the repair of 19 cells and 54 swaps on ``route-r6``'s merge, and 659 after the forced repair of 208 cells on the
+final counter partition. The cause of that was not found; the swaps come first so that an ECO seldom reroutes.
+
+Counter partition, base revision
+--------------------------------
+
+Laid out again from its tree stage at ``b8f625a`` (``make route_detail-crux_sched``, then ``make gds-crux_sched
+views-crux_sched`` at ``8a91651``)::
+
+    stage                     setup (ps)   hold (ps)   notes
+    repair                    +15.8
+    cts                       +20.7                    6 groups of far sinks on copies of their driver, 2 branch buffers
+    hold                      +9.5         +8.7        2,141 hold buffers (route-r6: 2,285)
+    global route, before      -3.7
+    global route, repaired    +10.7        +10.5       no overflow; M2 56%, M3 60%, M4 30%, M5 31%, M6 7%
+    ECO, extracted            +18.4        +3.7        no electrical violation, passed on unchanged
+
+Detailed routing took 41 min (6,441, 893, 492, 9 and 0 violations). The register spread at SS on the extracted
+wires (``make clock-spread-crux_sched``) runs from 302.2 to 345.9 ps, mean 322.3 ps.
+
+The whole sign-off run (``make signoff-crux_sched SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``, with the merge's
+route beside it) ended as below. A first run without the record, with the final counter partition's route
+beside it, ended ``SIGNOFF PASS crux_sched-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, with the same figures but for the bench's own run time::
+
+    SIGNOFF PASS crux_sched-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +23.4 ps, hold +3.7 ps (FF), clock latency 322.3 ps, skew 43.7 ps, port skew 23.6 ps, clock
+slew 48.3 ps, IR drop 0.16%, 22,984 placed cells (14,934 logic, 3,784 flops, 686 clock cells, 2,141 hold
+buffers, 459 port buffers and 980 other repair buffers by ``make cells-crux_sched``), wire 156,028 um, power
+13.07 mW, mutants
+28 of 30. ``flow/measure.py`` reads utilization 50.33% (51% planned) and an SLVT share of 8.41%.
+
+Counter partition, final revision
+---------------------------------
+
+Laid out again from its tree stage at ``b8f625a`` beside the base's (``make route_detail-crux_sched REV=final``,
+then ``make gds-crux_sched views-crux_sched REV=final`` at ``8a91651``), its floorplan unchanged and held to the
+base's pins::
+
+    stage                     setup (ps)   hold (ps)   notes
+    repair                    +20.9
+    cts                       +20.0                    8 groups of far sinks on copies of their driver, 10 branch buffers
+    hold                      +11.4        +7.2        2,843 hold buffers (route-r6: 2,936 in all at sign-off)
+    global route, before      -2.9
+    global route, repaired    -0.6         -4.3        no overflow; M2 61%, M3 65%, M4 36%, M5 37%, M6 11%
+    ECO, extracted            -9.3         -7.9        23 pins over the electrical limits
+    ECO, swaps                +12.7        +0.3        8 cells faster for setup, 4 slower for hold, 1 driver faster
+    ECO, routed repair                                 1 driver resized and 1 buffer for the 20 pins left, 1 hold buffer
+
+Detailed routing took 1 h 24 min with the merge's and the top's routes beside it (7,783, 899, 583, 16, 2 and 0
+violations). The ECO rerouted 5 nets, with the clock nets' non-default rules off, in 8 minutes: 62, 1, 1 and 0
+violations, where ``route-r6``'s merge took 2 h over its ECO route and ``route-r5``'s final counter partition
+ended at 389. The final database read +10.8 ps of setup at SS on its own extraction.
+
+The whole sign-off run (``make signoff-crux_sched REV=final SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``) ended::
+
+    SIGNOFF PASS crux_sched-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check held the pins, pin order and outline to the base's. Setup +16.4 ps, hold +2.4 ps, clock latency
+337.7 ps, skew 49.3 ps, port skew 27.4 ps, clock slew 43.4 ps, IR drop 0.20%, 25,126 placed cells (15,773 logic,
+4,076 flops, 789 clock cells, 2,844 hold buffers, 491 port buffers and 1,153 other repair buffers), wire
+180,270 um, power 13.26 mW, mutants 28 of 30. ``flow/measure.py`` reads utilization 54.50% (55% planned) and SLVT
+9.28%.
