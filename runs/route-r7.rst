@@ -108,3 +108,75 @@ Its frozen check held the pins, pin order and outline to the base's. Setup +16.4
 4,076 flops, 789 clock cells, 2,844 hold buffers, 491 port buffers and 1,153 other repair buffers), wire
 180,270 um, power 13.26 mW, mutants 28 of 30. ``flow/measure.py`` reads utilization 54.50% (55% planned) and SLVT
 9.28%.
+
+Merge, base revision
+--------------------
+
+Laid out again from its tree stage at ``b8f625a`` (``make route_detail-crux_merge``, then ``make gds-crux_merge
+views-crux_merge`` at ``8a91651``)::
+
+    stage                     setup (ps)   hold (ps)   notes
+    repair                    +20.8
+    cts                       +20.1                    27 groups of far sinks on copies of their driver, 48 branch buffers
+    hold                      +13.5        +8.0        4,747 hold buffers (route-r6: 4,765)
+    global route, before      -32.6        +12.5
+    global route, repaired    -3.1         -1.3        no overflow; M2 52%, M3 64%, M4 35%, M5 45%, M6 24%
+    ECO, extracted            -25.1        -11.6       20 pins over the electrical limits
+    ECO, swaps                -21.5        -1.4        5 drivers and 155 cells faster, 43 cells slower
+    ECO, routed repair        +5.6 (est.)  +2.1 (est.) 2 drivers and 17 cells resized, 6 hold buffers, 82 nets rerouted
+
+The global route's repair reached +8.0 ps on its estimate, and the detailed placement and second global route
+after it left -3.1 ps. The detailed route was stopped once at 80% of its second pass, when the machine ran out of
+memory with a merge ECO trial and a second check beside it and the kernel ended the router; its second start
+took 2 h 15 min (18,870, 3,727, 2,782, 142, 28, 13, 12, 12 and 0 violations). Part of its log was overwritten by
+a second route of the merge that a make of the top started on the same database, which was stopped at once;
+the counts above are the first route's.
+
+On the extracted wires, the swaps moved the worst path, ``u_shared.g_counter[10].u_counter.increment_reg`` to
+``u_shared.u_window.losses_registered[10]_reg``, by only 3.6 ps: its cells were already of the fastest flavour
+after the second round. The counter's increment register sits on a gated branch clocked about 410 ps behind the
+pin, and the loss register on the ungated register tree at about 360 ps, so the path gives up about 50 ps of
+skew. The routed repair resized 17 cells on it and its neighbours, and the ECO route, with the clock nets'
+non-default rules off, went 851, 69, 19, 1, 1 and 0 violations in 17 minutes: the ECO stage took 23 minutes in
+all, where ``route-r6``'s took 2 h and left 720. The final database read +2.1 ps of setup at SS on the flow's own
+extraction.
+
+``make clock-spread-crux_merge`` on the final database: 6,199 registers from 356.2 to 423.9 ps, mean 380.7 ps
+(``route-r6``: 350.2 to 443.3 ps, mean 381.1 ps). The latest are now registers of a counter's configuration
+branch on an ordinary leaf, 422.3 to 423.9 ps.
+
+Its first whole sign-off run (``make signoff-crux_merge SIGNOFF_RECORD=--record SIGNOFF_JOBS=4``) failed its
+slack check on one item only, the pending row of ``route-r6``'s setup miss, under which nothing failed any more.
+It was stopped, the row removed, and a second whole run (``SIGNOFF_JOBS=8``, with the top's run beside it)
+ended::
+
+    SIGNOFF PASS crux_merge-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +2.7 ps at SS (``u_shared.counts[1011]_reg`` to ``u_shared.u_window.losses_registered[21]_reg``),
+hold +2.2 ps at FF, clock latency 380.7 ps, skew 67.8 ps (``route-r6``: 93.1 ps), port skew 27.8 ps, clock slew
+55.9 ps, IR drop 0.26%, DRC clean, 41,218 placed cells (25,322 logic, 6,199 flops, 1,509 clock cells, 4,753 hold
+buffers, 809 port buffers and 2,626 other repair buffers by ``make cells-crux_merge``), wire 386,828 um, power
+14.60 mW. Mutants: 29 of 30 in the whole draw (2 more proved equivalent) and 19 of 20 in the control draw; the
+survivors are bit 29 of the ``LOST`` read and the inverted reset term of the leave registers' gate, as before.
+``flow/measure.py`` reads utilization 52.29% (53% planned) and an SLVT share of 15.86%.
+
+Top, base revision
+------------------
+
+Laid out from its floorplan on the counter partition's final views of this pass and the merge's global-route
+views of this pass (``make gds-crux_pmu crux_merge.views_from=route_global``), beside the merge's detailed route.
+Its trunk, from the views' register latencies::
+
+    clock trunk round 1 u_sched1/clk 59.9 ps early, 3 delay buffers
+    clock trunk round 1 u_merge/clk 45.2 ps early, 2 delay buffers
+    clock trunk round 2 u_sched0/clk pin 182.1 ps, registers behind it 473.1 ps
+    clock trunk round 2 u_sched1/clk pin 178.2 ps, registers behind it 469.2 ps
+    clock trunk round 2 u_sched2/clk pin 176.3 ps, registers behind it 467.3 ps
+    clock trunk round 2 u_sched3/clk pin 180.5 ps, registers behind it 471.5 ps
+    clock trunk round 2 u_merge/clk pin 120.0 ps, registers behind it 465.6 ps
+    clock trunk round 2 top registers 474.6 ps, target 473.1 ps
+
+Global route +9.2 ps of setup and +13.0 ps of hold with no overflow; detailed routing 30 min (2,338, 285, 196,
+15 and 0 violations). The ECO read +41.2 ps and -1.7 ps on the extracted wires, and 120 cells swapped to a slower
+flavour on 125 hold paths brought hold to +0.9 ps with no route. The merge's final view puts its registers
+349.5 ps behind its pin, against 345.6 ps in its global-route view on which the trunk was balanced.

@@ -2,18 +2,18 @@ name,figure,value
 crux_merge-base,bench_capture_latency_cycles,2
 crux_merge-base,bench_drain_cycles_per_counter,1
 crux_merge-base,bench_trace_records_per_cycle,1
-crux_merge-base,cell_area_um2,5904.52
+crux_merge-base,cell_area_um2,5820.51
 crux_merge-base,core_area_um2,11816.1
 crux_merge-base,die_area_um2,12030.2
 crux_merge-base,excepted_endpoints,0
 crux_merge-base,exceptions,2
-crux_merge-base,hold_slack_ns,0.002213
+crux_merge-base,hold_slack_ns,0.002208
 crux_merge-base,period_ns,0.888889
-crux_merge-base,power_mw,14.3649
-crux_merge-base,setup_slack_ns,-0.044188
-crux_merge-base,synth_cells,36297
+crux_merge-base,power_mw,14.5974
+crux_merge-base,setup_slack_ns,0.002696
+crux_merge-base,synth_cells,36108
 crux_merge-base,timed_endpoints,25658
-crux_merge-base,wire_length_um,393039
+crux_merge-base,wire_length_um,386828
 crux_pmu-base,bench_capture_latency_cycles,2
 crux_pmu-base,bench_drain_cycles_per_counter,1
 crux_pmu-base,bench_trace_records_per_cycle,1
