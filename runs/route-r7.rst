@@ -180,3 +180,67 @@ Global route +9.2 ps of setup and +13.0 ps of hold with no overflow; detailed ro
 15 and 0 violations). The ECO read +41.2 ps and -1.7 ps on the extracted wires, and 120 cells swapped to a slower
 flavour on 125 hold paths brought hold to +0.9 ps with no route. The merge's final view puts its registers
 349.5 ps behind its pin, against 345.6 ps in its global-route view on which the trunk was balanced.
+
+Its whole sign-off run (``make signoff-crux_pmu crux_merge.views_from=route_global SIGNOFF_RECORD=--record
+SIGNOFF_JOBS=6``) was started a minute after the merge's second run, and ended::
+
+    SIGNOFF FAIL crux_pmu-base (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    fail crux_merge: no run of its own has judged this GDS; see 'signoff help levels'
+
+Every other check passed. The merge's second run had emptied the merge's sign-off folder when the top's run began,
+and the levels check found no run of the merge on that GDS, although the GDS's hash is the one that the merge's
+PASS later recorded. ``signoff run signoff/crux_pmu.toml -D variant=base --only levels --out
+build/signoff-extra/top_levels_r7`` after the merge's PASS read ``PASS levels 2 of 2 items passed``. A second
+whole run of the top (``SIGNOFF_JOBS=14``) was started as this pass landed; its verdict is not in this record.
+
+The top's figures from the first run: setup +25.2 ps, hold +0.03 ps at FF, clock latency 506.2 ps to its own
+registers, skew 23.3 ps, port skew 12.4 ps, clock slew 24.1 ps, IR drop 0.63%, DRC clean, 7,954 placed cells of
+its own (1,334 logic, 538 flops, 197 clock cells, 653 hold buffers, 1,260 port buffers and 3,972 other repair
+buffers), wire 209,047 um, power 53.62 mW, gate-level runs 24 of 24, mutants 27 of 30. The DRC took 49 of the
+run's 55 minutes. ``flow/measure.py``: 340.848 x 169.290 um, 2.013:1, channels 11.664 um, SLVT 8.79% of the top's
+own cells and 10.61% of the design.
+
+Own checks
+----------
+
+Run on the base revision's final databases and netlists of all three levels, ``python3 flow/flat_timing.py
+--build build/base --out build/base/flat --jobs 2`` (at ``3a8d744``) and ``make power scan-shift reset-x
+lost-saturation measure-crux_pmu crux_merge.views_from=route_global`` at the lowest priority beside the
+sign-off runs::
+
+    flat timing      FAIL: setup -1.3 ps at SS, u_sched3/rec_valid_reg to the enable of
+                     u_merge/g_source[3].u_input.g_entry[0].u_gate.u_cell (the next crossing +3.5 ps,
+                     the worst inside the merge +4.3 ps); hold +16.6 ps at SS, +2.2 ps at FF
+                     core_clk insertion 551.3 ps (595 allowed), skew 82.4 ps (100 allowed)
+                     axi_clk insertion 543.7 ps (714 allowed), skew 11.6 ps
+    idle power       PASS: 4.62 of 45.33 mW, 10.20% (14% allowed; 9.61% in route-r5)
+    scan shift       PASS: 22, 22 and 118 chains
+    reset-x          PASS: RTL and netlist
+    LOST saturation  PASS
+    measure          PASS at every level
+
+Flat timing splits the core_clk insertion as a trunk of 182.3 to 186.5 ps to the counter partitions' pins (125.2 ps to
+the merge's), trees of 342.7 ps in a counter partition and 426.1 ps in the merge, a spread of 77.0 ps inside the
+merge and 46.8 ps inside a counter partition; the merge's registers lie 504.8 ps from the port on average and the
+counter partitions' 500.0 to 504.2 ps. The one setup miss is a record-channel crossing into an entry gate's
+enable, which each level meets on its own budget; ``route-r6`` read -2.8 ps inside the merge and ``route-r5``
+-14.6 ps on the same kind of crossing.
+
+Incidents
+---------
+
+- The machine ran out of memory at 10:11 with the merge's detailed route, the final counter partition's, the
+  top's, a sign-off run and two ECO trials on the merge and the counter partition beside each other, and the
+  kernel ended the merge's route at 80% of its second pass. It was started again at once; the pass lost about an
+  hour and a half. The trials were stopped, and no trial of more than a few GB ran beside a merge route after.
+- ``make gds-crux_pmu`` for the top depends on the partitions' GDS, and so started a second detailed route of the
+  merge on the same database while the first ran. It was stopped after 13 minutes, before it wrote anything but
+  its log, which it had truncated.
+
+Open after this pass
+--------------------
+
+- The top's SIGNOFF PASS waits for a whole run made after the merge's (see above).
+- Flat timing: setup -1.3 ps at one crossing into a merge entry gate.
+- The final revision's merge and top were not laid out; the counter partition's final revision passes.
+- Placed cells: 141,108 against about 117,000.

@@ -284,6 +284,50 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 7,769 (own)
      - not read
+   * - ``route-r7``
+     - ``b8f625a``, ``8a91651``
+     - ``crux_sched``
+     - GDS, SIGNOFF PASS
+     - +23.4 (sign-off)
+     - 0 (sign-off)
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 22,984
+     - 3,385
+   * - ``route-r7``
+     - ``b8f625a``, ``8a91651``
+     - ``crux_sched`` final
+     - GDS, SIGNOFF PASS
+     - +16.4 (sign-off)
+     - 0 (sign-off)
+     - +2.4 (sign-off)
+     - 0
+     - 0
+     - 25,126
+     - 3,669
+   * - ``route-r7``
+     - ``b8f625a``, ``8a91651``
+     - ``crux_merge``
+     - GDS, SIGNOFF PASS
+     - +2.7 (sign-off)
+     - 0 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 41,218
+     - 5,821
+   * - ``route-r7``
+     - ``b8f625a``, ``8a91651``
+     - ``crux_pmu``, on the merge's global-route views
+     - GDS, SIGNOFF FAIL (levels only, from the order of the runs; --only levels then passed)
+     - +25.2 (sign-off)
+     - 0 (sign-off)
+     - +0.03 (sign-off)
+     - 0
+     - 0
+     - 7,954 (own)
+     - 1,045
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
-``route-r4.rst``, ``route-r5.rst`` and ``route-r6.rst``.
+``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst`` and ``route-r7.rst``.
