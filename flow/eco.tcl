@@ -142,23 +142,29 @@ proc swapped_master {master step} {
 # counter partition read setup -959 ps after 101 swaps (a trial of run route-r7). A swap changes no wire, so the
 # extracted parasitics are read again after each round.
 
+# For each path of the given delay kind with slack under slack_max (ps), the names of its data-path cells' output
+# pins, the launching register's among them. Ports have no cell to swap.
+proc path_cell_outputs {delay slack_max} {
+  set candidates {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_max] {
+    set pins {}
+    foreach pin [[$end path] pins] {
+      if {![sta::is_clock $pin] && [get_property $pin direction] eq "output" \
+          && [llength [get_pins -quiet [get_full_name $pin]]]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend candidates $pins
+  }
+  return $candidates
+}
+
 # Setup by swaps to a faster flavour: every data-path cell of each path that misses setup, the launching register
 # among them, gets the next faster flavour, one step a round. Returns the number of swaps.
 proc setup_swaps {rounds} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set candidates {}
-    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-      set pins {}
-      foreach pin [[$end path] pins] {
-        # Ports have no cell to swap.
-        if {![sta::is_clock $pin] && [get_property $pin direction] eq "output" \
-            && [llength [get_pins -quiet [get_full_name $pin]]]} {
-          lappend pins [get_full_name $pin]
-        }
-      }
-      lappend candidates $pins
-    }
+    set candidates [path_cell_outputs max 0]
     set taken {}
     foreach pins $candidates {
       foreach name $pins {
@@ -199,18 +205,7 @@ proc routed_nets {} {
 proc hold_swaps {margin_ps setup_reserve_ps rounds} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set candidates {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
-      set pins {}
-      foreach pin [[$end path] pins] {
-        # Ports have no cell to swap.
-        if {![sta::is_clock $pin] && [get_property $pin direction] eq "output" \
-            && [llength [get_pins -quiet [get_full_name $pin]]]} {
-          lappend pins [get_full_name $pin]
-        }
-      }
-      lappend candidates $pins
-    }
+    set candidates [path_cell_outputs min $margin_ps]
     if {![llength $candidates]} {
       break
     }
@@ -275,10 +270,14 @@ if {$setup < -$eco_setup_limit} {
 set met_as_read [expr {$setup >= 0 && $hold >= 0 && $electrical == 0}]
 
 # Each cell's outline, place and orientation before any change. A change of flavour alone keeps the cell's wires.
+proc cell_state {inst} {
+  return [list [outline_of [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+}
+
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [outline_of [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    dict set states [$inst getName] [cell_state $inst]
   }
   return $states
 }
@@ -288,8 +287,7 @@ proc cells_changed {before} {
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set now [list [outline_of [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
       lappend changed $inst
     }
   }
