@@ -191,7 +191,8 @@ Every other check passed. The merge's second run had emptied the merge's sign-of
 and the levels check found no run of the merge on that GDS, although the GDS's hash is the one that the merge's
 PASS later recorded. ``signoff run signoff/crux_pmu.toml -D variant=base --only levels --out
 build/signoff-extra/top_levels_r7`` after the merge's PASS read ``PASS levels 2 of 2 items passed``. A second
-whole run of the top (``SIGNOFF_JOBS=14``) was started as this pass landed; its verdict is not in this record.
+whole run of the top (``SIGNOFF_JOBS=14``) passed every check up to LVS and was stopped at landing with its DRC
+unfinished, so it gave no verdict.
 
 The top's figures from the first run: setup +25.2 ps, hold +0.03 ps at FF, clock latency 506.2 ps to its own
 registers, skew 23.3 ps, port skew 12.4 ps, clock slew 24.1 ps, IR drop 0.63%, DRC clean, 7,954 placed cells of

@@ -10,7 +10,7 @@ The routed top, base revision (run `route-r7`): the four counter partitions and 
 
 RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since then the partitions' protocol checks wait for their unit's reset (`ec5defb`, gate-level simulation in run `route-r2`), each of the merge's input queues registers its bound (`a64db54`, the merge's setup miss in `route-r2`), the register windows' flops went behind clock gates (`7eb519b`, idle power), the counter match stage registers its stall reason and slot mask with its mode (`a53adb9`, a bench test that failed on the RTL before it), and the partitions' checks arm only after 5 cycles of reset in a row (`de8aac1`, the top's gate-level runs in `route-r5`, which stopped on a credit check that armed on one low cycle of a reset pipeline started at a random value).
 
-Run `route-r7` laid the base revision out again at every level, and the counter partition's final revision, on the RTL of `de8aac1` with two flow changes. Far leaf sinks of a clock tree now hang on a copy of their leaf's driver rather than on a buffer behind it (`b8f625a`): the merge's latest registers moved from 443.3 to 423.9 ps behind its pin, its register skew from 93.1 to 67.8 ps, and the flat core_clk skew from 103.9 to 82.4 ps against 100. The ECO swaps cells between ASAP7's threshold-voltage flavours, which keeps every wire, before it resizes, buffers or reroutes, and it routes with the clock nets' non-default rules taken off (`8a91651`): the merge's ECO took 23 minutes and its route ended at 0 violations, where `route-r6`'s took 2 hours and left 720, and the top's and the base counter partition's needed no route. The counter partition and the merge pass their whole sign-off runs in the base revision: `crux_sched` (SIGNOFF PASS, 28 checks) and `crux_merge` (SIGNOFF PASS, 28 checks, setup +2.7 ps where `route-r6` missed by 4.4 ps), and the counter partition's final revision passes too (SIGNOFF PASS, 29 checks, the frozen check among them). The top's whole run passed every check but levels and ended SIGNOFF FAIL (28 passed, failed: levels): it had begun while the merge's second run was emptying the merge's sign-off folder, and levels found no run of the merge on its GDS. A `--only levels` run after the merge's PASS passed 2 of 2; a second whole run of the top was started as this pass landed, and its verdict is not in this commit. The top was laid out on the counter partition's final views and on the merge's global-route views of this pass, whose register latency (345.6 ps) lies 3.9 ps under its final view's (349.5 ps); its sign-off run times it against the final views. Of the own checks, flat timing misses setup by 1.3 ps at SS on one crossing from a counter partition's record register to a merge entry gate's enable and meets everything else; idle power (10.20% of full load against 14%), scan shift (22, 22 and 118 chains), the four-state reset simulation, `LOST` saturation and the floorplan measures (2.013:1, channels 11.664 um) pass. The record is `runs/route-r7.rst`; earlier passes are in `runs/route-r6.rst` to `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r7`: the layouts from the flow of `b8f625a` (tree) and `8a91651` (ECO), the sign-off runs made between `8a91651` and `c5dea91`, which differ from this commit in the run records, this file, the pending list and the clock-spread report target.
+Run `route-r7` laid the base revision out again at every level, and the counter partition's final revision, on the RTL of `de8aac1` with two flow changes. Far leaf sinks of a clock tree now hang on a copy of their leaf's driver rather than on a buffer behind it (`b8f625a`): the merge's latest registers moved from 443.3 to 423.9 ps behind its pin, its register skew from 93.1 to 67.8 ps, and the flat core_clk skew from 103.9 to 82.4 ps against 100. The ECO swaps cells between ASAP7's threshold-voltage flavours, which keeps every wire, before it resizes, buffers or reroutes, and it routes with the clock nets' non-default rules taken off (`8a91651`): the merge's ECO took 23 minutes and its route ended at 0 violations, where `route-r6`'s took 2 hours and left 720, and the top's and the base counter partition's needed no route. The counter partition and the merge pass their whole sign-off runs in the base revision: `crux_sched` (SIGNOFF PASS, 28 checks) and `crux_merge` (SIGNOFF PASS, 28 checks, setup +2.7 ps where `route-r6` missed by 4.4 ps), and the counter partition's final revision passes too (SIGNOFF PASS, 29 checks, the frozen check among them). The top's whole run passed every check but levels and ended SIGNOFF FAIL (28 passed, failed: levels): it had begun while the merge's second run was emptying the merge's sign-off folder, and levels found no run of the merge on its GDS. A `--only levels` run after the merge's PASS passed 2 of 2; a second whole run of the top passed every check up to LVS and was stopped at landing, with its DRC unfinished, so it gave no verdict. The top was laid out on the counter partition's final views and on the merge's global-route views of this pass, whose register latency (345.6 ps) lies 3.9 ps under its final view's (349.5 ps); its sign-off run times it against the final views. Of the own checks, flat timing misses setup by 1.3 ps at SS on one crossing from a counter partition's record register to a merge entry gate's enable and meets everything else; idle power (10.20% of full load against 14%), scan shift (22, 22 and 118 chains), the four-state reset simulation, `LOST` saturation and the floorplan measures (2.013:1, channels 11.664 um) pass. The record is `runs/route-r7.rst`; earlier passes are in `runs/route-r6.rst` to `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r7`: the layouts from the flow of `b8f625a` (tree) and `8a91651` (ECO), the sign-off runs made between `8a91651` and `c5dea91`, which differ from this commit in the run records, this file, the pending list and the clock-spread report target.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
