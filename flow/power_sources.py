@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes the top's supply feed points for sign-off's drop analysis, one at each crossing of an M7 strap with the
-cluster's M8 straps (50 um apart). Output: the [power] table at the end of signoff/crux_pmu.base.toml."""
+cluster's M8 straps (50 um apart). Output: the [power] table at the end of signoff/crux_pmu.toml, which both revisions read."""
 import re
 import sys
 from pathlib import Path
