@@ -360,9 +360,16 @@ own-checks:
 .PHONY: own-checks
 
 # Whole sign-off
-# Each level is built to GDS and run whole, the partitions first, since the top's check of its levels reads their
-# runs. The project's own checks follow, and any failure fails the target after all have run.
+# make signoff builds both revisions from their sources and judges every level of each. A level's whole run starts
+# as soon as its GDS is built, and the top's run waits for its partitions' runs, since its check of the levels
+# reads them. Each run's exit status is kept in build/REV/verdicts, so that one level's failure stops no other
+# level's run. The own checks of each revision, the comparison of the revisions and the hand-off views of both
+# follow, and any failure fails the target after all have run. A standalone signoff-LEVEL run fails at once.
+# Order: a final floorplan is checked against the base's, so the base's partitions are floorplanned first. The
+# base revision and the final's partitions then go side by side, and the final's top follows the base's top.
+# Both merges route at about the same time, at about 17 GB each (run route-r7), within this machine's 48 GB.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS := build/signoff-logs
 
 routed: $(foreach level,$(LEVELS),gds-$(level))
 
@@ -370,19 +377,45 @@ routed: $(foreach level,$(LEVELS),gds-$(level))
 # committed with the run.
 SIGNOFF_RECORD ?=
 
+verdict = $(BUILD)/verdicts/$(1)
+level_configs = signoff/$(1).toml signoff/$(1).$(REV).toml signoff/$(1).limits.toml
+
 # Explicit rules, since make takes no pattern rule for a phony target
 define level_signoff
 signoff-$(1): gds-$(1)
 	signoff run signoff/$(1).toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+$(call verdict,$(1)): $(BUILD)/$(1)/final/$(1).gds $(call level_configs,$(1)) \
+		$(if $(filter crux_pmu,$(1)),$(foreach partition,$(PARTITIONS),$(call verdict,$(partition))))
+	@mkdir -p $$(@D)
+	signoff run signoff/$(1).toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$$$? > $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_signoff,$(level))))
 
-signoff: routed
+# One revision: every level's whole run, then the own checks
+signoff-rev: $(foreach level,$(LEVELS),$(call verdict,$(level)))
 	status=0; \
-	$(foreach level,$(LEVELS),$(MAKE) signoff-$(level) || status=1;) \
+	$(foreach level,$(LEVELS),echo "verdict $(level) ($(REV)): exit $$(cat $(call verdict,$(level)))"; \
+		test "$$(cat $(call verdict,$(level)))" = 0 || status=1;) \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff routed $(foreach level,$(LEVELS),signoff-$(level))
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) -j 2 REV=base floorplan-crux_sched floorplan-crux_merge > $(SIGNOFF_LOGS)/base-floorplans.log 2>&1 \
+		|| status=1; \
+	$(MAKE) -j 2 -k REV=base signoff-rev > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) -j 2 -k REV=final $(foreach partition,$(PARTITIONS),build/final/verdicts/$(partition)) \
+		> $(SIGNOFF_LOGS)/final-partitions.log 2>&1 & partitions=$$!; \
+	wait $$base || status=1; wait $$partitions || status=1; \
+	$(MAKE) -k REV=final signoff-rev > $(SIGNOFF_LOGS)/final.log 2>&1 || status=1; \
+	grep -h "^verdict\|^SIGNOFF\|^result" $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/final.log; \
+	$(MAKE) compare || status=1; \
+	$(MAKE) REV=base handoff || status=1; \
+	$(MAKE) REV=final handoff || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-rev routed $(foreach level,$(LEVELS),signoff-$(level))
 
 include flow/handoff.mk
