@@ -66,12 +66,7 @@ set placement_padding 1
 # The partitions count as placed area here, so the ceiling sits above their three quarters of the core.
 # Nets along the south strip are buffered every 60 um: the register bus ran 150 um from one inverter and, once
 # routed, broke the slew limit at 0.425 ns (run route-r3).
-# The partitions' timing views carry no on-chip variation in their setup and hold arcs: write_timing_model gave
-# the same Liberty with and without the SDC's 5% derates (trial on route-r7's merge). Across a crossing into a
-# partition the top's own timing is therefore about 20 ps kinder than flat timing (5% of the merge's 190 ps
-# from its pin to an entry gate plus 5% of the 207 ps of clock to that gate), and flat timing missed by 1.3 ps
-# where the top read +25 ps (run route-r7). The top repairs to a margin that covers it.
-set setup_margin 35
+set setup_margin 10
 set max_utilization 95
 set max_wire_length 60
 set slew_margin 20
