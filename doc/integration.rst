@@ -405,6 +405,11 @@ purpose for the top.
 Each timing model is written in an OpenROAD session that loads only its own corner, because with several
 corners loaded every view gets the slow corner's clock-to-output. The models are written from the functional
 constraints without their driving cells, since the driver's delay would otherwise be counted into every arc.
+OpenROAD's ``write_timing_model`` leaves the constraints' 5% derates out of the models that it writes, so the
+script moves each input's setup and hold arc by the change in that input's required time with the derates and
+without them (in a counter partition at SS, setup arcs by 14 to 27 ps and hold arcs by 17 to 23 ps). The clock-to-
+output arcs are left as written: the cluster top derates them as cell delays. A cluster top that applies its own
+derates should therefore not derate the check arcs of these models again.
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction. The constraints read
 ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the budgets count from.
 
