@@ -267,7 +267,9 @@ set eco_setup_margin 5
 if {$setup < -$eco_setup_limit} {
   puts [format "eco setup miss %.1f ps is beyond %d ps: no repair here" $setup $eco_setup_limit]
 }
-set met_as_read [expr {$setup >= 0 && $hold >= 0 && $electrical == 0}]
+# Hold is met here only with the repair's margin: run route-r8's top read 0.0 ps at FF after its swaps on this
+# extraction and -2.2 ps at sign-off, on the reset input's path into its synchronizer.
+set met_as_read [expr {$setup >= 0 && $hold >= $eco_hold_margin && $electrical == 0}]
 
 # Each cell's outline, place and orientation before any change. A change of flavour alone keeps the cell's wires.
 proc cell_state {inst} {
@@ -323,7 +325,7 @@ if {$setup >= -$eco_setup_limit && !$met_as_read} {
 }
 if {$met_as_read || $setup < -$eco_setup_limit} {
   file copy -force $::env(INPUT) $out/13_eco.odb
-} elseif {$setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength [cells_changed $before]] \
+} elseif {$setup >= 0 && $hold >= $eco_hold_margin && $electrical == 0 && ![llength [cells_changed $before]] \
     && [routed_nets] == $routed} {
   puts "eco met by flavour swaps alone: no routing"
   write_db $out/13_eco.odb
