@@ -17,18 +17,18 @@ crux_merge-base,wire_length_um,386828
 crux_pmu-base,bench_capture_latency_cycles,2
 crux_pmu-base,bench_drain_cycles_per_counter,1
 crux_pmu-base,bench_trace_records_per_cycle,1
-crux_pmu-base,cell_area_um2,1044.67
+crux_pmu-base,cell_area_um2,1089.3
 crux_pmu-base,core_area_um2,57188.7
 crux_pmu-base,die_area_um2,57702.2
 crux_pmu-base,excepted_endpoints,0
 crux_pmu-base,exceptions,2
-crux_pmu-base,hold_slack_ns,2.9e-05
+crux_pmu-base,hold_slack_ns,3.7e-05
 crux_pmu-base,period_ns,0.888889
-crux_pmu-base,power_mw,53.6203
-crux_pmu-base,setup_slack_ns,0.025168
+crux_pmu-base,power_mw,68.2572
+crux_pmu-base,setup_slack_ns,0.027621
 crux_pmu-base,synth_cells,2049
 crux_pmu-base,timed_endpoints,6182
-crux_pmu-base,wire_length_um,209047
+crux_pmu-base,wire_length_um,206849
 crux_sched-base,bench_capture_latency_cycles,2
 crux_sched-base,bench_drain_cycles_per_counter,1
 crux_sched-base,bench_trace_records_per_cycle,1
