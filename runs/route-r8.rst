@@ -46,3 +46,51 @@ counter partition and the base merge wrote the same databases as in ``route-r7``
 cells for setup and 43 for hold, resized 2 drivers and rerouted 82 nets, as before), so their GDS and their sign-off
 runs of ``route-r7`` stand. The final counter partition's ECO swapped 8 cells for setup and 4 for hold, resized one driver,
 buffered one net and rerouted 5 nets, and wrote the same DEF and GDS as in ``route-r7``.
+
+Partitions, base revision
+-------------------------
+
+Unchanged from ``route-r7``: the counter partition (SIGNOFF PASS, 28 checks, setup +23.4 ps, hold +3.7 ps) and
+the merge (SIGNOFF PASS, 28 checks, setup +2.7 ps, hold +2.2 ps), whose GDS files kept their hashes through this
+pass's eco stages. Their views were written again with ``flow/views.tcl`` of ``e977e70``. The merge's final view
+puts its registers 349.5 ps behind its pin.
+
+Top, base revision
+------------------
+
+Laid out from its floorplan on both partitions' final views of this pass (``make gds-crux_pmu`` at ``e977e70``),
+beside the final merge's detailed route, in 28 minutes from floorplan to GDS. Its trunk, from the views' register
+latencies::
+
+    clock trunk round 2 u_sched0/clk pin 181.9 ps, registers behind it 472.9 ps
+    clock trunk round 2 u_sched1/clk pin 177.1 ps, registers behind it 468.1 ps
+    clock trunk round 2 u_sched2/clk pin 176.3 ps, registers behind it 467.3 ps
+    clock trunk round 2 u_sched3/clk pin 180.5 ps, registers behind it 471.5 ps
+    clock trunk round 2 u_merge/clk pin 117.4 ps, registers behind it 466.9 ps
+    clock trunk round 2 top registers 480.5 ps, target 472.9 ps
+
+The hold stage inserted 1,243 hold buffers (653 in ``route-r7``): with the views' hold arcs now carrying the
+partitions' own variation, every crossing into a partition asks about 20 ps more hold at SS. The global route had
+no overflow and read setup -88.7 ps on its estimate before its repair and -1.7 ps after; detailed routing took
+18 minutes (2,496, 257, 175 and on to 0 violations), 206,860 um of wire.
+
+The first ECO read +27.6 ps and -3.0 ps at FF on the extracted wires, swapped 10 cells to slower flavours and
+read 0.0 ps, found no candidate on the last path (the reset input into ``u_core_reset.stage[1]_reg``) and wrote
+the database without a route. Its whole sign-off run ended::
+
+    FAIL  slack        28 of 30 items passed, 58 s
+            fail hold/func/FF: -0.002188 ns (at least 0), rst_n to u_core_reset.stage[1]_reg/D; 1 of 2806 endpoints miss, by 0.002188 ns in all
+    SIGNOFF FAIL crux_pmu-base (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ECO now counts hold as met only with its repair's 2 ps margin (``e877809``). Run again, it made the same 10
+swaps, then inserted one hold buffer, rerouted 2 nets to 0 violations, and the counter partition's and the merge's
+eco stages wrote their databases unchanged. The second whole run (``signoff run signoff/crux_pmu.toml -D
+variant=base -j 8 --record``, 27 minutes, the final merge's route beside it) ended::
+
+    SIGNOFF PASS crux_pmu-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +27.6 ps at SS, hold +0.04 ps at FF (+22.5 ps at SS), clock latency 505.6 ps, skew 33.0 ps,
+port skew 15.9 ps, clock slew 45.9 ps, IR drop 0.64%, DRC clean, gate-level runs 24 of 24, mutants 27 of 30,
+8,524 placed cells of its own (1,334 logic, 538 flops, 198 clock cells, 1,244 hold buffers, 1,260 port buffers and
+3,950 other repair buffers), wire 206,849 um. With this run every level of the base revision has passed its
+whole sign-off run on the GDS that it judges.
