@@ -94,3 +94,27 @@ port skew 15.9 ps, clock slew 45.9 ps, IR drop 0.64%, DRC clean, gate-level runs
 8,524 placed cells of its own (1,334 logic, 538 flops, 198 clock cells, 1,244 hold buffers, 1,260 port buffers and
 3,950 other repair buffers), wire 206,849 um. With this run every level of the base revision has passed its
 whole sign-off run on the GDS that it judges.
+
+Own checks, base revision
+-------------------------
+
+``make own-checks`` on the base revision as signed off above (the measures, scan shift, the four-state reset
+simulation, ``LOST`` saturation, flat timing and idle power), with no failure in its log:
+
+- Flat timing (``flow/flat_timing.py``, both netlists and every copy's parasitics): FLAT PASS. Setup +4.3 ps at
+  SS, inside the merge (``u_shared.counts[1011]_reg`` to ``u_shared.u_window.losses_registered[21]_reg``, the
+  merge's own binding path); the worst crossing +21.4 ps, where ``route-r7`` read -1.3 ps from
+  ``u_sched3/rec_valid_reg`` to a merge entry gate. Hold +2.2 ps at FF inside the merge, crossings +18.7 ps at FF
+  and +34.6 ps at SS. core_clk insertion 551.7 ps (limit 595) and skew 81.3 ps (limit 100); axi_clk 542.8 ps and
+  11.7 ps. The split against the specification's shares is reported and not judged: entry skew 57.9 ps
+  (share 20), partition tree 426.0 ps (395) and partition spread 77.1 ps (60), all from the merge, whose pin the
+  trunk reaches 55 ps before the counter partitions' so that its later registers meet theirs.
+- Floorplan and cell measures (``flow/measure.py``): 340.848 x 169.290 um, 2.013:1, channels 11.664 um;
+  utilization 50.33% (counter partition) and 52.29% (merge); SLVT share 8.41%, 15.86%, 8.32% (the top's own
+  cells) and 10.58% over the whole design.
+- Scan shift through every chain of the final netlists: 22 chains of 172 flops (counter partition), 22 of 281
+  or 282 (merge) and 118 at the top, 0 wrong bits.
+- Four-state reset simulation, RTL and netlists: pass. ``LOST`` saturation: pass.
+- Idle power: 4.671 of 45.370 mW at full load, 10.30% against 14% (10.20% in ``route-r7``).
+
+CI (``.ci/run`` from a clean clone of ``4c71a9d`` with an empty HOME): passed in 13 min 18 s.

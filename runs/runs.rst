@@ -328,6 +328,17 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 7,954 (own)
      - 1,045
+   * - ``route-r8``
+     - ``e977e70``, ``e877809``
+     - ``crux_pmu``, on both partitions' final views
+     - GDS, SIGNOFF PASS (29 checks; the first run failed hold at FF by 2.2 ps)
+     - +27.6 (sign-off)
+     - 0 (sign-off)
+     - +0.04 (sign-off)
+     - 0
+     - 0
+     - 8,524 (own)
+     - 1,089
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
-``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst`` and ``route-r7.rst``.
+``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst`` and ``route-r8.rst``.
