@@ -6,10 +6,13 @@ file mkdir $out/reports
 
 # Extraction drops the router's patches from the database in memory, and a detailed route after it would then
 # mend every net. So the routed database is extracted in a session of its own, and this one only reads the result.
-proc extract_and_read {name} {
+proc extract_and_read {name {input ""}} {
   global out corners
   set spef $out/reports/$name.spef
-  exec env SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl > $out/logs/extract_$name.log 2>@1
+  set database [expr {$input eq "" ? $::env(INPUT) : $input}]
+  exec env SPEF=$spef INPUT=$database openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl \
+    > $out/logs/extract_$name.log 2>@1
+  set ::eco_parasitics $name
   read_extracted $name
 }
 
@@ -178,7 +181,7 @@ proc setup_swaps {rounds} {
     dict for {cell master} $taken {
       replace_cell $cell $master
     }
-    read_extracted eco_before
+    read_extracted $::eco_parasitics
     incr swaps [dict size $taken]
     puts "eco setup swaps round $round: [dict size $taken] cells on [llength $candidates] paths"
     if {![dict size $taken]} {
@@ -234,7 +237,7 @@ proc hold_swaps {margin_ps setup_reserve_ps rounds} {
     dict for {cell master} $taken {
       replace_cell $cell $master
     }
-    read_extracted eco_before
+    read_extracted $::eco_parasitics
     incr swaps [dict size $taken]
     puts "eco hold swaps round $round: [dict size $taken] cells on [llength $candidates] paths"
     if {![dict size $taken]} {
@@ -315,7 +318,7 @@ if {$setup >= -$eco_setup_limit && !$met_as_read} {
       replace_cell [get_full_name $cell] $faster
     }
   }
-  read_extracted eco_before
+  read_extracted $::eco_parasitics
   puts "eco setup swaps [setup_swaps 2]"
   puts "eco hold swaps [hold_swaps $eco_hold_margin 15 6]"
   lassign [slack_summary] setup hold
@@ -436,4 +439,23 @@ if {$met_as_read || $setup < -$eco_setup_limit} {
     }
   }
   write_db $out/13_eco.odb
+
+  # Swaps after the route
+  # The routed repair aims at its margin on the global router's estimate of the rerouted nets, and the route can
+  # come out slower: run route-r8's final merge aimed at +5 ps and read -4.1 ps once routed and extracted. So the
+  # routed result is extracted in a session of its own, and where it misses setup, the swap rounds run once more
+  # on it. A swap keeps every wire, so no route follows; a level that meets setup after its route is left as
+  # routed.
+  extract_and_read eco_after $out/13_eco.odb
+  lassign [slack_summary] setup hold
+  if {$setup < 0} {
+    set routed [routed_nets]
+    puts "eco setup swaps after the route [setup_swaps 2]"
+    puts "eco hold swaps after the route [hold_swaps $eco_hold_margin 15 6]"
+    lassign [slack_summary] setup hold
+    if {[routed_nets] != $routed} {
+      error "eco: the swaps after the route changed the routed nets, [routed_nets] of $routed"
+    }
+    write_db $out/13_eco.odb
+  }
 }
