@@ -227,31 +227,12 @@ against the paths that cross between the domains. The block is timed with both c
 between ``clk`` and ``axi_clk`` comes out of the crossing paths' margins, which were not budgeted for it.
 
 The block's clock trees are built for an insertion delay of at most 595 ps for ``core_clk`` and 714 ps for
-``axi_clk``, from the port to the registers at SS with the 5% derate, and a skew of at most 100 ps. The flat timing of run
-``route-r3`` measured 627.7 ps and 109.7 ps for ``core_clk`` and 643.6 ps and 17.0 ps for ``axi_clk``, so the
-core clock's figures are over their targets in that run. The timing views carry the clock latency as clock tree
-path arcs on each clock pin. In the views written from the databases of run ``route-r3`` (earlier outline) they
-read as follows, rising edge, minimum to maximum over the block's clock sinks.
-
-.. list-table:: Clock tree path in the views (ps)
-   :header-rows: 1
-
-   * - corner
-     - ``clk``
-     - ``axi_clk``
-   * - SS
-     - 150.5 to 571.2
-     - 581.6 to 607.6
-   * - TT
-     - 114.5 to 431.4
-     - 430.6 to 447.3
-   * - FF
-     - 93.6 to 352.7
-     - 340.9 to 352.5
-
-On the reshaped outline (run ``route-r4``) the top's trunk put the registers behind all five partition pins
-within 478 to 488 ps and the top's own registers at 497 ps at SS, measured on the partitions' global-route
-views. The views of the routed top on the partitions' final views have not been written yet.
+``axi_clk``, from the port to the registers at SS with the 5% derate, and a skew of at most 100 ps. The flat timing
+of run ``route-r8`` on the base revision measured 551.7 ps and 81.3 ps for ``core_clk`` and 542.8 ps and 11.7 ps
+for ``axi_clk``. The top's trunk reaches the merge's clock pin about 55 ps before the counter partitions' pins, so
+that the registers behind all five pins are clocked within 467 to 473 ps at SS; the top's own registers are aimed
+at that mean. The timing views of the top carry the clock latency as clock tree path arcs on each clock pin; they
+are written by ``make handoff`` and were not read for this guide.
 
 Resets
 ------
@@ -295,8 +276,8 @@ M7 strap of the same net. The static drop is analysed with the supply fed at tho
 cluster's choice, since the analysis takes the supply at the crossing points. The 3% drop budget per rail is split as 2% (12.6 mV) at the top and 1% (6.3 mV) in each partition. The
 counter partitions draw about 3.2 uA/um2, so the M8 straps that feed them must cross the block at most 88 um
 apart: fed only from the die's edges, an M7 strap over a counter partition would drop about 46 mV.
-Run ``route-r3`` measured 0.34% on VDD and 0.35% on VSS at the
-top, and run ``route-r2`` 0.27% in the counter partition and 0.26% in the merge, all on the earlier outline.
+Sign-off measured 0.64% at the top, 0.16% in the counter partition and 0.26% in the merge of the base revision
+(runs ``route-r8`` and ``route-r7``).
 
 Routing layers and keep-outs
 ----------------------------
@@ -320,39 +301,39 @@ stays inside one level and one clock domain, and none is over 300 flops. In func
    * - scan bits
      - level
      - clock
-     - longest chain, run ``route-r2`` (flops)
+     - longest chain, base revision, run ``route-r8`` (flops)
    * - 21:0
      - ``u_sched0``
      - ``core_clk``
-     - 170
+     - 172
    * - 43:22
      - ``u_sched1``
      - ``core_clk``
-     - 170
+     - 172
    * - 65:44
      - ``u_merge``
      - ``core_clk``
-     - 271
+     - 282
    * - 87:66
      - ``u_sched2``
      - ``core_clk``
-     - 170
+     - 172
    * - 109:88
      - ``u_sched3``
      - ``core_clk``
-     - 170
+     - 172
    * - 115:110
      - top
      - ``core_clk``
-     - 72 (longest of the top's eight)
+     - 73 (longest of six)
    * - 117:116
      - top
      - ``axi_clk``
-     -
+     - 53 (longest of two)
 
-The chains are stitched again in every layout. On the reshaped outline (run ``route-r4``) each of the counter
-partition's 22 chains holds 169 or 170 flops. The chain counts were set from the final revision, whose merge
-needs 273 flops a chain.
+The chains are stitched again in every layout, so their lengths follow each layout; ``make scan-shift`` shifts a
+pattern through every chain of the routed netlists. The chain counts were set from the final revision, whose
+merge has the most flops.
 
 Revisions
 ---------

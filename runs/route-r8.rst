@@ -118,3 +118,82 @@ simulation, ``LOST`` saturation, flat timing and idle power), with no failure in
 - Idle power: 4.671 of 45.370 mW at full load, 10.30% against 14% (10.20% in ``route-r7``).
 
 CI (``.ci/run`` from a clean clone of ``4c71a9d`` with an empty HOME): passed in 13 min 18 s.
+
+Counter partition, final revision
+---------------------------------
+
+Its eco stage ran again each time the ECO script changed. Up to ``6ae4867`` it wrote the same DEF and GDS as in
+``route-r7`` (SIGNOFF PASS, 29 checks, setup +16.4 ps, hold +2.4 ps). With ``729dc11`` it found 5 port paths
+under the 15 ps margin after its route and swapped 12 cells on them (setup +15.1 ps, hold +2.3 ps on its own
+extraction), so its GDS changed and it was judged again (below).
+
+Merge, final revision
+---------------------
+
+Laid out from synthesis (``make gds-crux_merge REV=final`` at ``84f4113``, with its floorplan checked against the
+base's pins), beside the base top's layout and sign-off runs::
+
+    stage                     setup (ps)   hold (ps)   notes
+    repair                    +20.9
+    cts                       +9.9
+    hold                      +14.1        +8.3        5,430 hold buffers (base, route-r7: 4,753)
+    global route, before      -29.4
+    global route, after       +0.7         +6.9        no overflow; M2 at 52.9% of its capacity, all layers 45.5%
+    detailed route                                     1 h 52 min, 19,146, 4,099, 3,507, 404, 111, 51, 7, 7 and 0 violations
+
+The merge's route took 1 h 52 min (``route-r7``'s base merge 2 h 15 min), with the base top's layout and
+sign-off and a CI run beside it.
+
+ECO, first form (the script of ``e877809``): the extracted wires read -40.1 ps and -9.0 ps; 272 cells were
+swapped faster on 51 paths and 22 slower on hold paths, to -6.3 ps and -0.4 ps; the routed repair resized one
+driver and buffered one net, rerouted 43 nets to 0 violations in 12 minutes, and the finish stage's extraction
+read setup -4.1 ps.
+
+ECO, second form (``6ae4867``): the routed result is extracted in a session of its own and, where it misses setup,
+the swap rounds run once more; 10 cells on 2 paths and 1 hold swap took it to +4.8 ps and +2.0 ps on that
+extraction, and the finish stage read +1.4 ps. The whole sign-off run (``signoff run signoff/crux_merge.toml -D
+variant=final -j 8 --record``) ended::
+
+    PASS  frozen       3 of 3 items passed, 87 s
+    FAIL  slack        35 of 36 items passed, 90 s
+            fail setup/func/SS: -0.010992 ns (at least 0), src0_valid to bound[6]_reg/D; 5 of 12713 endpoints miss, by 0.02338 ns in all
+    SIGNOFF FAIL crux_merge-final (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The same path read +1.4 ps in a flow session on the same database. The input delay of ``src0_valid`` counts from
+the register nearest the mean clock arrival (``at_mean_arrival``), and the two sessions chose different registers:
+the flow's ``u_shared.g_counter[16].u_counter.interval[13]_reg``, clocked 389.6 ps late at SS, and sign-off's
+``bound[189]_reg``, clocked 402.0 ps late. Among 6,200 registers spread over 77 ps, the nearest to the mean
+turns on fractions of a picosecond between two extractions, and registers with the same mean arrival differ by
+more than 10 ps in their late arrival. In a flow session, eight port paths of the final merge were under 15 ps and
+fourteen of the base merge's (the worst +2.1 ps), which sign-off passed at +2.7 ps with its own choice.
+
+ECO, third form (``729dc11``): after the route, the paths from the input ports and to the output ports are also
+swapped to a 15 ps margin. The extracted route read -4.1 ps and +1.6 ps; 3 port paths were under the margin, and
+26 cells on 5 paths and 1 hold swap took it to +4.8 ps and +2.0 ps; the finish stage read +4.8 ps. In a flow
+session loading SS alone, the port paths then read +11.2 ps and more. The whole sign-off run ended::
+
+    FAIL  slack        35 of 36 items passed, 98 s
+            fail setup/func/SS: -0.00117 ns (at least 0), src0_valid to g_source[0].u_input.g_entry[2].u_gate.u_cell/ENA; 2 of 12713 endpoints miss, by 0.001526 ns in all
+
+The final counter partition's whole run on its new GDS (``signoff run signoff/crux_sched.toml -D variant=final -j 6
+--record``, 12 minutes) ended::
+
+    SIGNOFF PASS crux_sched-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +18.9 ps (``route-r7``: +16.4 ps), hold +2.3 ps, clock latency 337.7 ps, skew 49.3 ps, port skew
+27.4 ps, clock slew 43.4 ps, IR drop 0.20%, DRC clean, 25,126 placed cells, wire 180,270 um, 13.26 mW. The frozen
+check held its pins, pin order and outline to the base's.
+
+Every cell on that path is already of the fastest flavour: the input's buffer ``place5065`` (BUFx6f) drives 54
+loads (59 fF), and the AND gate behind it takes 139 ps with its wire. Swaps cannot mend it; resizing or splitting
+that net in the ECO's routed repair is the next step, and it was not tried in this pass. After three ECO forms the
+miss stands in ``signoff/pending`` with its figure and cause, and a third whole run with that row
+(``-j 6``) ended::
+
+    SIGNOFF OPEN crux_merge-final (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup -1.2 ps at SS (1.5 ps in all over 2 endpoints), hold +2.0 ps, clock latency 375.7 ps, skew
+67.1 ps, port skew 31.3 ps, clock slew 43.4 ps, IR drop 0.18%, DRC clean, 42,705 placed cells (25,579 logic, 6,234
+flops, 1,514 clock cells, 5,431 hold buffers, 818 port buffers, 3,129 other repair buffers), wire 388,634 um,
+14.54 mW. The frozen check held its pins, pin order and outline to the base's, and ``make compare-crux_merge``
+found the base's 2 SRAMs in the same places and orientations and the same 18,595 VDD and 18,652 VSS shapes.

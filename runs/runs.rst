@@ -339,6 +339,28 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 8,524 (own)
      - 1,089
+   * - ``route-r8``
+     - ``729dc11``
+     - ``crux_sched`` final, ECO with port paths to a 15 ps margin
+     - GDS, SIGNOFF PASS
+     - +18.9 (sign-off)
+     - 0 (sign-off)
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 25,126
+     - 3,669
+   * - ``route-r8``
+     - ``84f4113`` to ``729dc11``
+     - ``crux_merge`` final
+     - GDS, SIGNOFF OPEN (setup -1.2 ps on one input port path, pending; earlier ECO forms -11.0 ps at sign-off)
+     - -1.2 (sign-off)
+     - -1.5 (sign-off)
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 42,705
+     - 5,998
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
 ``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst`` and ``route-r8.rst``.

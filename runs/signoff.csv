@@ -14,6 +14,21 @@ crux_merge-base,setup_slack_ns,0.002696
 crux_merge-base,synth_cells,36108
 crux_merge-base,timed_endpoints,25658
 crux_merge-base,wire_length_um,386828
+crux_merge-final,bench_capture_latency_cycles,2
+crux_merge-final,bench_drain_cycles_per_counter,1
+crux_merge-final,bench_trace_records_per_cycle,1
+crux_merge-final,cell_area_um2,5997.56
+crux_merge-final,core_area_um2,11816.1
+crux_merge-final,die_area_um2,12030.2
+crux_merge-final,excepted_endpoints,0
+crux_merge-final,exceptions,2
+crux_merge-final,hold_slack_ns,0.002015
+crux_merge-final,period_ns,0.888889
+crux_merge-final,power_mw,14.5367
+crux_merge-final,setup_slack_ns,-0.00117
+crux_merge-final,synth_cells,36392
+crux_merge-final,timed_endpoints,25802
+crux_merge-final,wire_length_um,388634
 crux_pmu-base,bench_capture_latency_cycles,2
 crux_pmu-base,bench_drain_cycles_per_counter,1
 crux_pmu-base,bench_trace_records_per_cycle,1
@@ -52,10 +67,10 @@ crux_sched-final,core_area_um2,7377.25
 crux_sched-final,die_area_um2,7558.27
 crux_sched-final,excepted_endpoints,0
 crux_sched-final,exceptions,2
-crux_sched-final,hold_slack_ns,0.002399
+crux_sched-final,hold_slack_ns,0.002272
 crux_sched-final,period_ns,0.888889
-crux_sched-final,power_mw,13.2573
-crux_sched-final,setup_slack_ns,0.016421
+crux_sched-final,power_mw,13.2578
+crux_sched-final,setup_slack_ns,0.018854
 crux_sched-final,synth_cells,22189
 crux_sched-final,timed_endpoints,17074
 crux_sched-final,wire_length_um,180270
