@@ -351,7 +351,7 @@ filtering and fills the record's slot field. Both share every file but the revis
    make compare
 
 The final revision is built from the same level settings and scripts. Its ports are the base's, so they are placed
-in the same way, and one abstract serves both revisions. Two checks hold the final to the base. The final sign-off
+in the same way, and the cluster can place either revision in the same place; the abstracts differ only in the threshold-voltage layer obstructions of the counter partition (see Verification status). Two checks hold the final to the base. The final sign-off
 configurations keep the base's pins, pin order and outline in their ``[frozen]`` tables, and ``make compare-LEVEL``
 compares the macros (name, master, place and orientation) and the VDD and VSS grid shapes of the two routed
 databases and fails on any difference. In the base revision the ``warp_ctx`` pins are present but unread.
@@ -417,14 +417,19 @@ on that model and is an estimate. The static drop takes each SRAM at 3 mW rather
 Verification status
 -------------------
 
-No level of either revision has passed sign-off yet. The open items stand in ``signoff/pending`` with their
-figures, among them the merge's setup (-119.9 ps in run ``route-r2``) and the flat timing across the levels
-(-119.8 ps setup in run ``route-r3``). Sign-off times the top with the partitions' timing views as given and does
-not compare a view with its layout, so the flat timing of ``make flat`` is the check that covers that.
+Base revision: every level passes its whole sign-off run on the GDS that it judges (the counter partition and the
+merge in run ``route-r7``, the top in run ``route-r8``), and the project's own checks pass on it, among them flat
+timing across the levels (setup +4.3 ps, hold +2.2 ps at FF). Final revision (run ``route-r8``): the counter
+partition passes its whole run; the merge misses setup by 1.2 ps at SS on one input port path and stands open in
+``signoff/pending``; the top passes every check of its whole run but levels, which reads the merge's OPEN, and flat timing across the final revision's levels passes (setup +4.8 ps, hold +2.0 ps at FF). Sign-off times the top with the partitions' timing views as given and
+does not compare a view with its layout, so the flat timing of ``make flat`` is the check that covers that.
 
-The hand-off rules have been run on the base revision's routed databases of the earlier outline (runs
-``route-r2`` and ``route-r3``), which gave all twelve files at each level. ``make compare-LEVEL`` passed on each of
-those databases against itself, and failed on a copy of the counter partition with one SRAM moved by 0.216 um and
-on a copy with one VSS strap removed. The reshaped outline and the final revision have no routed database yet,
-so neither has been handed off or compared. The abstract has not been checked in a cluster-level DRC, and the
-timing views cover the functional mode only.
+``make handoff`` built all twelve files at each level of the final revision, and at the two partitions of the base
+revision; the base top's hand-off files were not built in ``route-r8``, since the ECO script changed after the base
+top was signed off and make would first lay it out again. The partitions' pin files are the same in both
+revisions, and so are the merge's abstracts. The counter partition's two abstracts have the same pins and routing
+obstructions; their threshold-voltage layer obstructions differ by 0.011 um at the west edge, where the final's
+reach further. ``make compare-LEVEL`` passed at every level on the routed databases of ``route-r8`` (and, in an
+earlier run, failed on a copy of the counter partition with one SRAM moved by 0.216 um and on a copy with one VSS
+strap removed). The abstract has not been checked in a cluster-level DRC, and the timing views cover the
+functional mode only.

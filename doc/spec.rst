@@ -563,6 +563,11 @@ and the die was 56.592 um wide (131 x 0.432). The base then sits at 50.3% and th
 (5,243 x 1.10 / 0.53 = 10,882 um2 against 10,352 for the final at 56%), which gave the first outline, 88.560
 um wide.
 
+The final revision adds little to the merge: its synthesized netlist has 36,392 cells against the base's 36,108
+(run ``route-r8``), about 1%, so the 56% that the table plans for it is not reached. Measured by this definition on
+the routed layouts of run ``route-r8``, the final merge stands at 53.86% (the base at 52.29%, run ``route-r7``) and
+the final counter partition at 54.50% (the base at 50.33%).
+
 The first routed pass (run ``route-r1``) measured the growth. At global route the counter partition stood at
 49.9% (9% over its placed area, with 2,377 hold buffers) and the merge at 54.1% (14%, with 5,157 hold buffers).
 The merge's growth is larger than the 10% allowed, so its outline was widened to the 90.288 um that 53% gives

@@ -197,3 +197,72 @@ Its figures: setup -1.2 ps at SS (1.5 ps in all over 2 endpoints), hold +2.0 ps,
 flops, 1,514 clock cells, 5,431 hold buffers, 818 port buffers, 3,129 other repair buffers), wire 388,634 um,
 14.54 mW. The frozen check held its pins, pin order and outline to the base's, and ``make compare-crux_merge``
 found the base's 2 SRAMs in the same places and orientations and the same 18,595 VDD and 18,652 VSS shapes.
+
+Top, final revision
+-------------------
+
+Laid out from its floorplan, checked against the base top's pins, on both partitions' final-revision views of
+``729dc11`` (``make gds-crux_pmu REV=final``), in 25 minutes from floorplan to GDS. The views put the counter
+partition's registers 305.4 ps and the merge's 342.6 ps behind their pins at SS. Its trunk::
+
+    clock trunk round 2 u_sched0/clk pin 183.0 ps, registers behind it 488.4 ps
+    clock trunk round 2 u_sched1/clk pin 177.5 ps, registers behind it 482.9 ps
+    clock trunk round 2 u_sched2/clk pin 176.9 ps, registers behind it 482.3 ps
+    clock trunk round 2 u_sched3/clk pin 181.1 ps, registers behind it 486.5 ps
+    clock trunk round 2 u_merge/clk pin 136.6 ps, registers behind it 479.2 ps
+    clock trunk round 2 top registers 495.7 ps, target 488.4 ps
+
+The hold stage inserted 920 hold buffers (+22.4 ps and +8.9 ps after it). The global route had no overflow and
+read -105.6 ps on its estimate before its repair and -5.8 ps after. Detailed routing took 17 minutes and ended at
+0 violations after 19 iterations, the last eight of them on one stubborn violation. The ECO read +16.2 ps and
++1.9 ps at FF, swapped one cell to a slower flavour and wrote the database without a route (+16.2 ps, +2.5 ps).
+``make compare-crux_pmu``: the five partitions in the same places and orientations, and the same 43,274 VDD and
+43,630 VSS shapes as the base top.
+
+Its whole sign-off run (``signoff run signoff/crux_pmu.toml -D variant=final -j 8 --record``, 29 minutes, after the
+merge's OPEN run) ended::
+
+    OPEN  levels
+            fail crux_merge: build/signoff/crux_merge-final/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN crux_pmu-final (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Every other check passed, the frozen check among them (the base top's pins, pin order and outline). Its figures:
+setup +16.2 ps, hold +4.8 ps, clock latency 529.7 ps, skew 22.4 ps, port skew 11.5 ps, clock slew 31.4 ps, IR
+drop 0.64%, DRC clean, LVS clean, gate-level runs 24 of 24, mutants 26 of 30, 8,261 placed cells of its own (1,347
+logic, 538 flops, 200 clock cells, 920 hold buffers, 1,260 port buffers, 3,996 other repair buffers), wire
+210,477 um.
+
+Own checks, final revision
+--------------------------
+
+``make own-checks REV=final`` on the final revision as judged above, with no failure in its log:
+
+- Flat timing: FLAT PASS. Setup +4.8 ps at SS inside the merge (``u_shared.u_window.offset[0]_reg`` to a counter's
+  configuration gate); the worst crossing +6.0 ps (``u_sched3/rec_data[100]_reg`` to the merge's
+  ``bound[164]_reg``). The input port path that the merge's own run misses by 1.2 ps is met across the levels,
+  since its real launching register is a counter partition's, not the reference register of the merge's budget.
+  Hold +2.0 ps at FF inside the merge, crossings +23.6 ps at FF. core_clk insertion 557.8 ps and skew 70.3 ps;
+  axi_clk 567.5 ps and 18.9 ps. Split, reported and not judged: trunk 187.1 ps, entry skew 43.8 ps, partition tree
+  414.5 ps, partition spread 70.3 ps, top offset 9.4 ps.
+- Measures: utilization 54.50% (counter partition, specification 55%) and 53.86% (merge; the plan's 56% assumed
+  more logic than the final adds); SLVT 9.31%, 10.27%, 9.55% (the top's own cells) and 9.59% over the design;
+  outline 340.848 x 169.290 um, 2.013:1, channels 11.664 um.
+- Scan shift: 22 chains of up to 186 flops (counter partition), 22 of up to 284 (merge) and 118 at the top (its
+  own up to 73), 0 wrong bits.
+- Four-state reset simulation, RTL and netlists: pass. ``LOST`` saturation: pass.
+- Idle power: 5.053 of 47.350 mW at full load, 10.67% against 14%.
+- ``make compare``: pass at all three levels.
+- ``make handoff REV=final``: 12 files at each level. The partitions' pin files are the same as the base's; the
+  counter partition's abstracts differ in their threshold-voltage layer obstructions, which reach 0.011 um
+  further west in the final.
+
+Summary
+-------
+
+Base revision: SIGNOFF PASS at every level (the partitions in ``route-r7``, the top in this pass), and every own
+check passes. Final revision: the counter partition SIGNOFF PASS, the merge SIGNOFF OPEN on one setup miss of
+1.2 ps at an input port's budget (pending, after three ECO forms), and the top SIGNOFF OPEN on its levels check
+alone, which reads the merge's OPEN; every own check passes, flat timing among them. The base levels were laid
+out by the flow up to ``e877809``; the ECO changed after them (``6ae4867``, ``729dc11``), so a rebuild at the last
+commit would run their eco stages again and may swap cells on the base merge's port paths. The release run, one
+``make signoff`` of both revisions from a clean checkout, was not made in this pass.

@@ -361,6 +361,17 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 42,705
      - 5,998
+   * - ``route-r8``
+     - ``729dc11``
+     - ``crux_pmu`` final, on both partitions' final-revision views
+     - GDS, SIGNOFF OPEN (29 passed; levels reads the merge's OPEN)
+     - +16.2 (sign-off)
+     - 0 (sign-off)
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 8,261 (own)
+     - 1,075
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
 ``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst`` and ``route-r8.rst``.

@@ -4,54 +4,60 @@ Crux-PMU is the performance monitor and PC sampler of one GPU shader cluster. Fo
 
 ![Routed top level](doc/img/crux_pmu_routed.png)
 
-The routed top, base revision (run `route-r7`): the four counter partitions and the merge stand along the north edge, each with its SRAMs at its south edge, and the top's own logic lies in the south strip. Flops are red, logic blue, buffers green, clock gates yellow, SRAMs dark grey and fill light grey. The picture is drawn by `flow/picture.py` from the final databases of all three levels.
+The routed top, base revision (run `route-r8`): the four counter partitions and the merge stand along the north edge, each with its SRAMs at its south edge, and the top's own logic lies in the south strip. Flops are red, logic blue, buffers green, clock gates yellow, SRAMs dark grey and fill light grey. The picture is drawn by `flow/picture.py` from the final databases of all three levels.
 
 ## Status
 
-RTL freeze is declared at commit `329af9a` for both revisions. From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since then the partitions' protocol checks wait for their unit's reset (`ec5defb`, gate-level simulation in run `route-r2`), each of the merge's input queues registers its bound (`a64db54`, the merge's setup miss in `route-r2`), the register windows' flops went behind clock gates (`7eb519b`, idle power), the counter match stage registers its stall reason and slot mask with its mode (`a53adb9`, a bench test that failed on the RTL before it), and the partitions' checks arm only after 5 cycles of reset in a row (`de8aac1`, the top's gate-level runs in `route-r5`, which stopped on a credit check that armed on one low cycle of a reset pipeline started at a random value).
+Release 1.0 is not declared: the release run below has not been made. The figures in this file come from run `route-r8` (record `runs/route-r8.rst`), whose layouts and sign-off runs were made between `e977e70` and `729dc11`; each row names its run and the commit of the flow that built it.
 
-Run `route-r7` laid the base revision out again at every level, and the counter partition's final revision, on the RTL of `de8aac1` with two flow changes. Far leaf sinks of a clock tree now hang on a copy of their leaf's driver rather than on a buffer behind it (`b8f625a`): the merge's latest registers moved from 443.3 to 423.9 ps behind its pin, its register skew from 93.1 to 67.8 ps, and the flat core_clk skew from 103.9 to 82.4 ps against 100. The ECO swaps cells between ASAP7's threshold-voltage flavours, which keeps every wire, before it resizes, buffers or reroutes, and it routes with the clock nets' non-default rules taken off (`8a91651`): the merge's ECO took 23 minutes and its route ended at 0 violations, where `route-r6`'s took 2 hours and left 720, and the top's and the base counter partition's needed no route. The counter partition and the merge pass their whole sign-off runs in the base revision: `crux_sched` (SIGNOFF PASS, 28 checks) and `crux_merge` (SIGNOFF PASS, 28 checks, setup +2.7 ps where `route-r6` missed by 4.4 ps), and the counter partition's final revision passes too (SIGNOFF PASS, 29 checks, the frozen check among them). The top's whole run passed every check but levels and ended SIGNOFF FAIL (28 passed, failed: levels): it had begun while the merge's second run was emptying the merge's sign-off folder, and levels found no run of the merge on its GDS. A `--only levels` run after the merge's PASS passed 2 of 2; a second whole run of the top passed every check up to LVS and was stopped at landing, with its DRC unfinished, so it gave no verdict. The top was laid out on the counter partition's final views and on the merge's global-route views of this pass, whose register latency (345.6 ps) lies 3.9 ps under its final view's (349.5 ps); its sign-off run times it against the final views. Of the own checks, flat timing misses setup by 1.3 ps at SS on one crossing from a counter partition's record register to a merge entry gate's enable and meets everything else; idle power (10.20% of full load against 14%), scan shift (22, 22 and 118 chains), the four-state reset simulation, `LOST` saturation and the floorplan measures (2.013:1, channels 11.664 um) pass. The record is `runs/route-r7.rst`; earlier passes are in `runs/route-r6.rst` to `runs/route-r2.rst`. Every open item stands in `signoff/pending` with its figure. The figures come from run `route-r7`: the layouts from the flow of `b8f625a` (tree) and `8a91651` (ECO), the sign-off runs made between `8a91651` and `c5dea91`, which differ from this commit in the run records, this file, the pending list and the clock-spread report target.
+| target | required | base revision | final revision | run, commit |
+|---|---|---|---|---|
+| sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | `crux_sched` PASS (28 checks), `crux_merge` PASS (28), `crux_pmu` PASS (29) | `crux_sched` PASS (29, frozen included), `crux_merge` OPEN (28 passed; setup -1.2 ps, pending), `crux_pmu` OPEN (29 passed; levels reads the merge's OPEN) | `route-r7` (base partitions, flow `8a91651`), `route-r8` (base top, flow `e877809`; final levels, flow `729dc11`) |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | +23.4 ps, +2.7 ps, +27.6 ps (counter partition, merge, top) | +18.9 ps, -1.2 ps (one input port path, pending), +16.2 ps | sign-off |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | +3.7 ps, +2.2 ps, +0.04 ps (top, at FF) | +2.3 ps, +2.0 ps, +4.8 ps | sign-off |
+| setup and hold, flat across the levels | WNS at least 0 | setup +4.3 ps (crossings +21.4 ps), hold +2.2 ps at FF | setup +4.8 ps (crossings +6.0 ps), hold +2.0 ps at FF | `flow/flat_timing.py`, `route-r8` |
+| clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 551.7 ps, axi_clk 542.8 ps | core_clk 557.8 ps, axi_clk 567.5 ps | `flow/flat_timing.py`, `route-r8` |
+| clock skew, flat | at most 100 ps | core_clk 81.3 ps, axi_clk 11.7 ps | core_clk 70.3 ps, axi_clk 18.9 ps | `flow/flat_timing.py`, `route-r8` |
+| detailed route | no violation | 0 at every level (router and sign-off DRC) | 0 at every level | `route-r7`, `route-r8` |
+| trace throughput, every source backlogged | 1 record per cycle | 1.0 | 1.0 | bench `workload` in each sign-off run |
+| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | 1.0 | bench `burst` |
+| capture latency without contention | at most 8 cycles | 2 | 2 | bench `events`, `order` |
+| idle power, profiling off and drained | at most 14% of full load | 10.30% (4.671 of 45.370 mW) | 10.67% (5.053 of 47.350 mW) | `tests/power`, `route-r8` |
+| static IR drop | 1% in a partition, 2% at the top | 0.16%, 0.26%, 0.64% | 0.20%, 0.18%, 0.64% | sign-off |
+| utilization | counter partition 51% (base), 55% (final); merge 53% (base), 56% planned for the final | 50.33%, 52.29% | 54.50%, 53.86% (the final adds less logic to the merge than planned) | `flow/measure.py` |
+| placed cells, all levels | about 117,000 | 141,678 (21% over), at the floor of 12 counters a partition | 151,470 (29% over) | sign-off's count, `make cells-LEVEL` |
+| outline | about 2:1, long side north | 340.848 x 169.29 um, 2.013:1 | the same (frozen) | `flow/measure.py` |
+| channels between partitions | at most 12 um | 11.664 um | the same | `flow/measure.py` |
+| scan chains | at most 300 flops | 172 (counter partition), 282 (merge), 73 (top) | 186, 284, 73 | `make scan-shift` |
+| SLVT share | at most 35% of cells | 8.41%, 15.86%, 8.32% (10.58% of the design) | 9.31%, 10.27%, 9.55% (9.59% of the design) | `flow/measure.py` |
 
-| target | required | measured | run, commit |
-|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | `crux_sched` +23.4 ps (base) and +16.4 ps (final); `crux_merge` +2.7 ps; top +25.2 ps | sign-off, `route-r7` |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | `crux_sched` +3.7 ps (base) and +2.4 ps (final); `crux_merge` +2.2 ps; top +0.03 ps at FF (after 120 cells swapped to a slower flavour in its ECO) | sign-off, `route-r7` |
-| detailed route | no violation | 0 by sign-off's routing check and DRC clean at every level and in both revisions of the counter partition; by the router's own count 0 after detailed routing and after every ECO route (`crux_sched` 41 min, final 1 h 24 min, `crux_merge` 2 h 15 min, the top 30 min, with up to three routes sharing 15 cores; the ECO routes of the final counter partition 8 min and of the merge 17 min) | `route-r7` |
-| global route overflow | none | 0 at every level | `route-r7` |
-| trace throughput, every source backlogged | 1 record per cycle | 1.0 in both revisions (the final's 0.9992 came from the bench's stimulus, which left no scheduler source backlogged) | bench `workload`, `ca3a0f4` |
-| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | bench `burst`, `ca3a0f4` |
-| capture latency without contention | at most 8 cycles | 2 | bench `events`, `order`, `ca3a0f4` |
-| placed cells, all levels | about 117,000 | 4 x 22,984 (`crux_sched`), 41,218 (`crux_merge`) and the top's own 7,954, 141,108 (21% over) in all, at the floor of 12 counters; by class in `runs/route-r7.rst` | sign-off's count and `make cells-LEVEL`, `route-r7` |
-| counter partition utilization | 51% (base), 55% (final) | 50.33% (base), 54.50% (final) | `flow/measure.py`, `route-r7` |
-| merge utilization | 53% | 52.29% | `flow/measure.py`, `route-r7` |
-| scan chains | at most 300 flops | 170 (counter partition), 271 (merge), 72 (top) | `route-r4` floorplan check, `route-r2` |
-| SLVT share | at most 35% of cells | 8.41% (counter partition), 9.28% (final counter partition), 15.86% (merge), 8.79% (the top's own cells; 10.61% over the whole design) | `flow/measure.py`, `route-r7` |
-| outline | about 2:1, long side north | 340.848 x 169.29 um, 2.01:1 | `route-r4` floorplan; `flow/measure.py` read 2.35:1 on `route-r3` and failed |
-| clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 551.3 ps, axi_clk 543.7 ps (571.2 and 537.1 ps in `route-r6`) | `flow/flat_timing.py`, `route-r7` at `3a8d744` |
-| clock skew, flat | at most 100 ps | core_clk 82.4 ps (103.9 ps in `route-r6`), axi_clk 11.6 ps | `flow/flat_timing.py`, `route-r7` at `3a8d744` |
-| setup and hold, flat | WNS at least 0 | setup -1.3 ps at SS on one crossing (`u_sched3/rec_valid_reg` to the enable of a merge entry gate), a miss; hold +2.2 ps at FF | `flow/flat_timing.py`, `route-r7` at `3a8d744` |
-| channels between partitions | at most 12 um | 11.664 um, all four | `route-r4` floorplan, `route-r3` measured |
-| idle power, profiling off and drained | at most 14% of full load | 10.20% (4.62 of 45.33 mW; 9.61% in `route-r5`) | `tests/power`, `route-r7` |
-| static IR drop | 1% in a partition, 2% at the top | 0.16% (`crux_sched`), 0.20% (final), 0.26% (`crux_merge`), top 0.63% | sign-off, `route-r7` |
+What is closed:
+- The specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (15, 15 and 16 bench runs at the counter partition, merge and top, 99% of lines and branches, mutants 28, 29 and 27 of 30).
+- The base revision: every level passes its whole sign-off run on the GDS that it judges (the counter partition and the merge in `route-r7`, the top in `route-r8` on both partitions' final views), and every own check passes on it (`make own-checks`: the measures, scan shift, the four-state reset simulation, `LOST` saturation, flat timing and idle power).
+- The final revision's counter partition (SIGNOFF PASS, its pins, pin order and outline frozen to the base's). The final revision's own checks (flat timing: setup +4.8 ps, hold +2.0 ps; idle power 10.67%; scan shift, reset, measures), `make compare` at every level, and its hand-off views (`make handoff REV=final`, 12 files a level); the final top passes every check of its whole run but levels.
+- CI: `.ci/run` passed from a clean clone of `4c71a9d` with an empty HOME in 13 min 18 s; the commits after it change the ECO script, the views' arcs, `make signoff`, the final top's configuration, records and documents, none of which CI runs except the sign-off configurations' validity.
 
-What is closed: the specification, interface and review table, with the review of the outline reshape and the clock trunk; the Murphi models; the full-size RTL of both revisions with its bench (bench 15, 15 and 16 runs passing at the counter partition, merge and top, coverage 99% of lines and branches, mutants 28, 29 and 27 of 30 in `make ci` at `c5dea91`); the final revision's throughput; the counter partition and the merge in the base revision by their whole sign-off runs (SIGNOFF PASS, run `route-r7`), and every check of the top's whole run but levels, whose failure came from the order of the runs; the counter partition's final revision (SIGNOFF PASS, its pins, pin order and outline frozen to the base's); the flat clock insertion and skew; the hand-off views, pin files and the revision comparison (`make handoff`, `make compare-LEVEL`, tried on copies of `route-r3`'s databases), and a final floorplan that stops on any pin that differs from the base's; CI (`.ci/run` passed from a clean clone of `c5dea91` with an empty HOME in 20 min 34 s; the commits after it change records, the pending list and this file).
-
-What is open, each with its figure in `signoff/pending` where a check has read it: flat timing's setup (-1.3 ps at one crossing into a merge entry gate, which each level meets on its own budgets); the top's SIGNOFF PASS, which waits for a whole run made after the merge's (its first run failed only levels, for the order of the runs; `--only levels` then passed); the final revision's merge and top, which were not laid out; the placed-cell count (141,108 against about 117,000). Not yet done: the release run and release 1.0.
+What is open:
+- The final merge's setup: -1.2 ps at SS on `src0_valid` to an entry gate's enable, at its input budget, after three ECO forms (`signoff/pending`). Flat timing meets that crossing (+6.0 ps worst crossing); the miss is in the merge's own budget, whose reference register sign-off chooses 12.4 ps later than the flow. Every cell on the path is of the fastest flavour; the next step is to resize or split the input's 54-load net in the ECO's routed repair.
+- The final top's SIGNOFF PASS, which waits for the merge's: its whole run passed every check but levels, which reads the merge's OPEN.
+- The base top's hand-off files: the ECO script changed after the base top was signed off, and `make handoff REV=base` would lay its eco stage out again first. The partitions' base hand-off files were built.
+- The release run (`make signoff` from a clean checkout, now both revisions) and `signoff run --release` were not made, so release 1.0 is not declared. `make signoff` has not yet run whole; from the stage times of this pass it needs about 5 to 6 hours, over the aim of about 5.
+- The placed-cell count, 141,678 (base) and 151,470 (final) against about 117,000, stands in `signoff/pending` with its breakdown.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
-- The merge's binding path runs from a counter's increment register, on a gated branch clocked about 410 ps behind the merge's pin, to a loss register of the register window on the ungated tree at about 360 ps, so it gives up about 50 ps of skew; sign-off reads +2.7 ps on that family of paths, after the ECO's swaps and 17 resized cells.
-- The top meets hold by +0.03 ps at FF in sign-off. Its ECO swapped 120 cells to slower flavours on 125 hold paths and read +0.9 ps on the flow's own extraction, so that margin rests on the two extractions agreeing within a picosecond.
-- An ECO that moves or adds cells still makes the router's first pass dirty: 851 violations for 82 rerouted nets in the merge, 62 for 5 nets in the final counter partition, and 659 after a forced repair of 208 cells in a trial, where a routed database read back and routed again with nothing changed passes at 0. The cause was not found. The ECO swaps first so that it seldom reroutes.
-- The ECO takes the clock nets' non-default rules off before it routes, since the reloaded clock wires break that rule's spacing against the rails in the router's own check. The clock wires keep the spacing they were routed with; the ECO's new wires beside them are held only to the LEF's spacing, which is what sign-off holds every net to.
-- The top of `route-r7`, like `route-r6`'s, was laid out on the merge's global-route views, whose register latency lies 3.9 ps under the final view's; the trunk balance at the merge rests on that estimate until a top is built on the merge's final views.
-- The merge's SLVT share is 15.86% (8.33% in `route-r5`). In `route-r7` the global route's repair swapped 285 cells to a faster flavour and the ECO 160; the share was not traced further. It is within the 35% limit.
-- Detailed routing took 2 h 15 min for the merge (`route-r7`, 8 threads, with other routes beside it; 1 h 33 min in `route-r5` with fewer), over the review's aim of about 1.5 hours.
-- The partition checks' new cycle counters are not synthesized, but they changed the order in which ABC met the cells: the counter partition synthesized to 20,929 cells against 20,649 in `route-r5`, with the same flops.
-- The power breakdown in `tests/power/breakdown.rst` is still `route-r3`'s. There the clock tree above the closed gates took 4.28 of the idle 6.76 mW, 1.62 mW of it the tree builder's latency padding.
+- The base revision's layouts come from the flow as it stood at `e877809`. The ECO changed after them, for the final merge (`6ae4867`, `729dc11`: swap rounds after the route, and port paths to a 15 ps margin). A rebuild at this commit runs the base levels' eco stages again; in a flow session the base merge has fourteen port paths under 15 ps (the worst +2.1 ps, which sign-off read at +2.7 ps), so its ECO would swap cells there, and the base merge and top would need their sign-off runs again. The release run does that.
+- A port's budget counts from the register nearest the mean clock arrival (the sign-off command's `at_mean_arrival`), and which register that is differs between sessions with different extractions or corners: on the final merge the flow's register was clocked 389.6 ps late and sign-off's 402.0 ps, so one path read +1.4 ps in the flow and -11.0 ps at sign-off. The ECO now keeps port paths 15 ps clear, which rests on that spread as measured once.
+- OpenROAD's `write_timing_model` leaves the constraints' derates out of the models' setup and hold arcs (the same Liberty with and without them). `flow/views.tcl` now moves each input's arcs by the derates' cost (14 to 27 ps of setup at SS in the counter partition), which closed the flat crossing miss of `route-r7` (-1.3 ps, now +21.4 ps) and added 591 hold buffers at the top's crossings.
+- The top meets hold by +0.04 ps at FF in sign-off, on the reset input's path into its synchronizer, after its ECO inserted one hold buffer to the flow's 2 ps margin; the margin rests on the two extractions agreeing within 2 ps.
+- The merge's binding path runs from a counter's increment register on a gated branch, clocked about 410 ps behind its pin, to a loss register on the ungated tree at about 360 ps, about 50 ps of skew against it; sign-off reads +2.7 ps there, and flat timing +4.3 ps.
+- An ECO that moves or adds cells makes the router's first pass dirty (851 violations for 82 nets in the base merge in `route-r7`), where a routed database read back and routed again unchanged passes at 0. The cause was not found; the ECO swaps flavours first, which keeps every wire.
+- The ECO takes the clock nets' non-default rules off before it routes, since the reloaded clock wires break that rule's spacing against the rails in the router's own check; the ECO's new wires beside them are held to the LEF's spacing, which sign-off holds every net to.
+- The merge's detailed route took 1 h 52 min in the final revision and 2 h 15 min in the base (`route-r7`), with other runs beside it, over the review's aim of about 1.5 hours.
+- The merge's SLVT share is 15.86% in the base, within the 35% limit; it was not traced further.
 - `LOST` saturation is tested by a unit bench of the register window (`make lost-saturation`), since the top-level bench cannot reach 2^32 losses in its time. An enable shorter than 5 cycles cannot be produced from the ports, since the AXI slave accepts one write every 10 cycles, so only the timestamp assertion covers it.
-- Mutants that survive: in the counter partition `path_live` stuck at 1 (it needs an enable of one cycle, which the AXI slave cannot produce) and the `configured` term of one counter stuck at 1 (that term only stops the two increments already in the match pipeline when SELECT goes to off, inside the 4 cycles that the interface leaves free); in the merge bit 29 of the `LOST` read (it needs 2^29 losses; `make lost-saturation` covers it) and the inverted reset term of the leave registers' gate (it changes only the state at power-up), in `route-r7`'s runs; at the top `u_bridge.axi_running` stuck at 1 (not visible with legal reset lengths), the reset term of an input queue's watermark (unused while its valid bit is clear) and the null-hold term in the record output (it moves a record by a cycle, which the specification leaves free), in `make ci` at `c5dea91`.
-- The partitions' checks now arm after 5 cycles of reset in a row. A reset shorter than 5 cycles is outside the interface, and such a reset leaves the checks unarmed rather than failing.
+- Mutants that survive: in the counter partition `path_live` stuck at 1 (it needs an enable of one cycle) and the `configured` term of one counter stuck at 1 (it only stops two increments already in the match pipeline inside the 4 cycles that the interface leaves free); in the merge bit 29 of the `LOST` read (it needs 2^29 losses; `make lost-saturation` covers it) and the inverted reset term of the leave registers' gate (it changes only the state at power-up); at the top `u_bridge.axi_running` stuck at 1 (not visible with legal reset lengths), the reset term of an input queue's watermark and the null-hold term in the record output (it moves a record by a cycle, which the specification leaves free).
+- The partitions' checks arm after 5 cycles of reset in a row; a shorter reset is outside the interface and leaves them unarmed rather than failing.
 - The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up, so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
 
 ## Using it
@@ -64,7 +70,7 @@ The test command, which `.ci/run` calls:
 
 It checks the locked limits, runs the bench on the RTL with coverage and mutants at every level, takes `crux_sched` through global placement with its constraint, macro and supply checks, holds the placed design to the floorplan and scan targets, and runs `signoff run --early` on every level.
 
-Other targets: `make place` (every level through placement and timing repair, `THREADS=4` by default, `REV=base` or `REV=final`), `make route-LEVEL` (to GDS), `make views-PARTITION` (abstract and timing views at SS, TT and FF), `make signoff` (every level to GDS, the whole sign-off run of each, then `make own-checks`), `make signoff-LEVEL` (one level's whole run), `make own-checks` (`measure-LEVEL`, `scan-shift`, `reset-x`, `lost-saturation`, `flat` and `power`), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and a pin file for every level, into `build/REV/LEVEL/handoff`), `make compare-LEVEL` (the final revision's macros and supply shapes against the base's), `make cells-LEVEL` (placed cells by class), `make clock-spread-LEVEL` (every register's clock arrival at SS on the final extracted wires), `make power-breakdown` (the table in `tests/power/breakdown.rst`), and `make model` (the Murphi models, outside CI). `PARTITION.views_from=route_global` builds the top on a partition's global-route views, as run `route-r2` did for the merge, and `SIGNOFF_RECORD=--record` writes a whole run's figures to `runs/signoff.csv`.
+Other targets: `make place` (every level through placement and timing repair, `THREADS=4` by default, `REV=base` or `REV=final`), `make route-LEVEL` (to GDS), `make views-PARTITION` (abstract and timing views at SS, TT and FF), `make signoff` (both revisions from their sources: every level to GDS, the whole sign-off run of each, the own checks of each revision, `make compare` and the hand-off views of both; the exit status of each level's run is kept in `build/REV/verdicts`), `make signoff-LEVEL` (one level's whole run), `make own-checks` (`measure-LEVEL`, `scan-shift`, `reset-x`, `lost-saturation`, `flat` and `power`), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and a pin file for every level, into `build/REV/LEVEL/handoff`), `make compare-LEVEL` (the final revision's macros and supply shapes against the base's), `make cells-LEVEL` (placed cells by class), `make clock-spread-LEVEL` (every register's clock arrival at SS on the final extracted wires), `make power-breakdown` (the table in `tests/power/breakdown.rst`), and `make model` (the Murphi models, outside CI). `PARTITION.views_from=route_global` builds the top on a partition's global-route views, as run `route-r2` did for the merge, and `SIGNOFF_RECORD=--record` writes a whole run's figures to `runs/signoff.csv`.
 
 ## Documents
 
