@@ -362,9 +362,10 @@ own-checks:
 # Whole sign-off
 # make signoff builds both revisions from their sources and judges every level of each. A level's whole run starts
 # as soon as its GDS is built, and the top's run waits for its partitions' runs, since its check of the levels
-# reads them. Each run's exit status is kept in build/REV/verdicts, so that one level's failure stops no other
-# level's run. The own checks of each revision, the comparison of the revisions and the hand-off views of both
-# follow, and any failure fails the target after all have run. A standalone signoff-LEVEL run fails at once.
+# reads them. Each run's verdict is kept in build/REV/verdicts, with its output beside it, so that one level's
+# failure stops no other level's run. The own checks of each revision, the comparison of the revisions and the
+# hand-off views of both follow. Anything but SIGNOFF PASS (OPEN and PARTIAL exit 0 too) or a failed own check fails
+# the target, after all have run. A standalone signoff-LEVEL run fails at once.
 # Order: a final floorplan is checked against the base's, so the base's partitions are floorplanned first. The
 # base revision and the final's partitions then go side by side, and the final's top follows the base's top.
 # Both merges route at about the same time, at about 17 GB each (run route-r7), within this machine's 48 GB.
@@ -388,15 +389,17 @@ signoff-$(1): gds-$(1)
 $(call verdict,$(1)): $(BUILD)/$(1)/final/$(1).gds $(call level_configs,$(1)) \
 		$(if $(filter crux_pmu,$(1)),$(foreach partition,$(PARTITIONS),$(call verdict,$(partition))))
 	@mkdir -p $$(@D)
-	signoff run signoff/$(1).toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); echo $$$$? > $$@
+	signoff run signoff/$(1).toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $$@.log 2>&1; tail -1 $$@.log
+	@sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $$@.log | tail -1 > $$@
+	@test -s $$@ || echo "no verdict" > $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_signoff,$(level))))
 
 # One revision: every level's whole run, then the own checks
 signoff-rev: $(foreach level,$(LEVELS),$(call verdict,$(level)))
 	status=0; \
-	$(foreach level,$(LEVELS),echo "verdict $(level) ($(REV)): exit $$(cat $(call verdict,$(level)))"; \
-		test "$$(cat $(call verdict,$(level)))" = 0 || status=1;) \
+	$(foreach level,$(LEVELS),echo "verdict $(level) ($(REV)): $$(cat $(call verdict,$(level)))"; \
+		test "$$(cat $(call verdict,$(level)))" = PASS || status=1;) \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
