@@ -35,7 +35,9 @@ Both revisions in ``make signoff`` (``b72ead9``). The target now builds and judg
 partitions are floorplanned first, since a final floorplan is checked against the base's pins; then the base and
 the final's partitions run side by side; a level's whole sign-off run starts as soon as its GDS exists, and the
 top's after its partitions' runs; each run's exit status is kept in ``build/REV/verdicts``, so that one failure
-stops no other run; then the own checks of each revision, ``make compare`` and the hand-off views of both.
+stops no other run; then the own checks of each revision, ``make compare`` and the hand-off views of both. Since
+an OPEN or PARTIAL run exits 0 as a PASS does, the verdict word is kept instead (``6ba2237``), and anything but
+SIGNOFF PASS fails the target. The whole target has not been run yet.
 
 The final top's sign-off configuration (``signoff/crux_pmu.final.toml``) now names its own database, GDS and the
 partitions' final-revision views, with a ``[frozen]`` table that keeps the base top's pins, pin order and outline.
