@@ -35,7 +35,7 @@ What is closed:
 - The specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (15, 15 and 16 bench runs at the counter partition, merge and top, 99% of lines and branches, mutants 28, 29 and 27 of 30).
 - The base revision: every level passes its whole sign-off run on the GDS that it judges (the counter partition and the merge in `route-r7`, the top in `route-r8` on both partitions' final views), and every own check passes on it (`make own-checks`: the measures, scan shift, the four-state reset simulation, `LOST` saturation, flat timing and idle power).
 - The final revision's counter partition (SIGNOFF PASS, its pins, pin order and outline frozen to the base's). The final revision's own checks (flat timing: setup +4.8 ps, hold +2.0 ps; idle power 10.67%; scan shift, reset, measures), `make compare` at every level, and its hand-off views (`make handoff REV=final`, 12 files a level); the final top passes every check of its whole run but levels.
-- CI: `.ci/run` passed from a clean clone of `4c71a9d` with an empty HOME in 13 min 18 s; the commits after it change the ECO script, the views' arcs, `make signoff`, the final top's configuration, records and documents, none of which CI runs except the sign-off configurations' validity.
+- CI: `.ci/run` passed from a clean clone of `93e6ede` with an empty HOME in 10 min 23 s; the commits after it change the whole sign-off target of the Makefile (which CI does not run), this file and the run record.
 
 What is open:
 - The final merge's setup: -1.2 ps at SS on `src0_valid` to an entry gate's enable, at its input budget, after three ECO forms (`signoff/pending`). Flat timing meets that crossing (+6.0 ps worst crossing); the miss is in the merge's own budget, whose reference register sign-off chooses 12.4 ps later than the flow. Every cell on the path is of the fastest flavour; the next step is to resize or split the input's 54-load net in the ECO's routed repair.
