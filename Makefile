@@ -382,14 +382,16 @@ verdict = $(BUILD)/verdicts/$(1)
 level_configs = signoff/$(1).toml signoff/$(1).$(REV).toml signoff/$(1).limits.toml
 
 # Explicit rules, since make takes no pattern rule for a phony target
+signoff_run = signoff run signoff/$(1).toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
 define level_signoff
 signoff-$(1): gds-$(1)
-	signoff run signoff/$(1).toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	$(call signoff_run,$(1))
 
 $(call verdict,$(1)): $(BUILD)/$(1)/final/$(1).gds $(call level_configs,$(1)) \
 		$(if $(filter crux_pmu,$(1)),$(foreach partition,$(PARTITIONS),$(call verdict,$(partition))))
 	@mkdir -p $$(@D)
-	signoff run signoff/$(1).toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $$@.log 2>&1; tail -1 $$@.log
+	$(call signoff_run,$(1)) > $$@.log 2>&1; tail -1 $$@.log
 	@sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $$@.log | tail -1 > $$@
 	@test -s $$@ || echo "no verdict" > $$@
 endef
