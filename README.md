@@ -13,23 +13,23 @@ Release 1.0 is not declared: the release run below has not been made. The figure
 | target | required | base revision | final revision | run, commit |
 |---|---|---|---|---|
 | sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | `crux_sched` PASS (28 checks), `crux_merge` PASS (28), `crux_pmu` PASS (29) | `crux_sched` PASS (29, frozen included), `crux_merge` OPEN (28 passed; setup -1.2 ps, pending), `crux_pmu` OPEN (29 passed; levels reads the merge's OPEN) | `route-r7` (base partitions, flow `8a91651`), `route-r8` (base top, flow `e877809`; final levels, flow `729dc11`) |
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | +23.4 ps, +2.7 ps, +27.6 ps (counter partition, merge, top) | +18.9 ps, -1.2 ps (one input port path, pending), +16.2 ps | sign-off |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | +3.7 ps, +2.2 ps, +0.04 ps (top, at FF) | +2.3 ps, +2.0 ps, +4.8 ps | sign-off |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | +23.4 ps, +2.7 ps, +27.6 ps (counter partition, merge, top) | +18.9 ps, -1.2 ps (one input port path, pending), +16.2 ps | sign-off: base partitions `route-r7`, the rest `route-r8` |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | +3.7 ps, +2.2 ps, +0.04 ps (top, at FF) | +2.3 ps, +2.0 ps, +4.8 ps | sign-off: base partitions `route-r7`, the rest `route-r8` |
 | setup and hold, flat across the levels | WNS at least 0 | setup +4.3 ps (crossings +21.4 ps), hold +2.2 ps at FF | setup +4.8 ps (crossings +6.0 ps), hold +2.0 ps at FF | `flow/flat_timing.py`, `route-r8` |
 | clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 551.7 ps, axi_clk 542.8 ps | core_clk 557.8 ps, axi_clk 567.5 ps | `flow/flat_timing.py`, `route-r8` |
 | clock skew, flat | at most 100 ps | core_clk 81.3 ps, axi_clk 11.7 ps | core_clk 70.3 ps, axi_clk 18.9 ps | `flow/flat_timing.py`, `route-r8` |
-| detailed route | no violation | 0 at every level (router and sign-off DRC) | 0 at every level | `route-r7`, `route-r8` |
-| trace throughput, every source backlogged | 1 record per cycle | 1.0 | 1.0 | bench `workload` in each sign-off run |
-| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | 1.0 | bench `burst` |
-| capture latency without contention | at most 8 cycles | 2 | 2 | bench `events`, `order` |
+| detailed route | no violation | 0 at every level (router and sign-off DRC) | 0 at every level | router and sign-off DRC: base partitions `route-r7`, the rest `route-r8` |
+| trace throughput, every source backlogged | 1 record per cycle | 1.0 | 1.0 | bench `workload` in the sign-off runs of `route-r7` and `route-r8` |
+| drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | 1.0 | bench `burst` in the same runs |
+| capture latency without contention | at most 8 cycles | 2 | 2 | bench `events`, `order` in the same runs |
 | idle power, profiling off and drained | at most 14% of full load | 10.30% (4.671 of 45.370 mW) | 10.67% (5.053 of 47.350 mW) | `tests/power`, `route-r8` |
-| static IR drop | 1% in a partition, 2% at the top | 0.16%, 0.26%, 0.64% | 0.20%, 0.18%, 0.64% | sign-off |
-| utilization | counter partition 51% (base), 55% (final); merge 53% (base), 56% planned for the final | 50.33%, 52.29% | 54.50%, 53.86% (the final adds less logic to the merge than planned) | `flow/measure.py` |
-| placed cells, all levels | about 117,000 | 141,678 (21% over), at the floor of 12 counters a partition | 151,470 (29% over) | sign-off's count, `make cells-LEVEL` |
-| outline | about 2:1, long side north | 340.848 x 169.29 um, 2.013:1 | the same (frozen) | `flow/measure.py` |
-| channels between partitions | at most 12 um | 11.664 um | the same | `flow/measure.py` |
-| scan chains | at most 300 flops | 172 (counter partition), 282 (merge), 73 (top) | 186, 284, 73 | `make scan-shift` |
-| SLVT share | at most 35% of cells | 8.41%, 15.86%, 8.32% (10.58% of the design) | 9.31%, 10.27%, 9.55% (9.59% of the design) | `flow/measure.py` |
+| static IR drop | 1% in a partition, 2% at the top | 0.16%, 0.26%, 0.64% | 0.20%, 0.18%, 0.64% | sign-off: base partitions `route-r7`, the rest `route-r8` |
+| utilization | counter partition 51% (base), 55% (final); merge 53% (base), 56% planned for the final | 50.33%, 52.29% | 54.50%, 53.86% (the final adds less logic to the merge than planned) | `flow/measure.py` in `make own-checks`, `route-r8` |
+| placed cells, all levels | about 117,000 | 141,678 (21% over), at the floor of 12 counters a partition | 151,470 (29% over) | sign-off's count and `make cells-LEVEL`: base partitions `route-r7`, the rest `route-r8` |
+| outline | about 2:1, long side north | 340.848 x 169.29 um, 2.013:1 | the same (frozen) | `flow/measure.py`, `route-r8` |
+| channels between partitions | at most 12 um | 11.664 um | the same | `flow/measure.py`, `route-r8` |
+| scan chains | at most 300 flops | 172 (counter partition), 282 (merge), 73 (top) | 186, 284, 73 | `make scan-shift`, `route-r8` |
+| SLVT share | at most 35% of cells | 8.41%, 15.86%, 8.32% (10.58% of the design) | 9.31%, 10.27%, 9.55% (9.59% of the design) | `flow/measure.py`, `route-r8` |
 
 What is closed:
 - The specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (15, 15 and 16 bench runs at the counter partition, merge and top, 99% of lines and branches, mutants 28, 29 and 27 of 30).
