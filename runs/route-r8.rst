@@ -228,7 +228,8 @@ merge's OPEN run) ended::
             fail crux_merge: build/signoff/crux_merge-final/report.json says OPEN [open: listed at the block's level]
     SIGNOFF OPEN crux_pmu-final (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
 
-Every other check passed, the frozen check among them (the base top's pins, pin order and outline). Its figures:
+The layout picture is ``doc/img/crux_pmu_final_routed.png`` (``flow/picture.py`` on the three final databases of
+this pass). Every other check passed, the frozen check among them (the base top's pins, pin order and outline). Its figures:
 setup +16.2 ps, hold +4.8 ps, clock latency 529.7 ps, skew 22.4 ps, port skew 11.5 ps, clock slew 31.4 ps, IR
 drop 0.64%, DRC clean, LVS clean, gate-level runs 24 of 24, mutants 26 of 30, 8,261 placed cells of its own (1,347
 logic, 538 flops, 200 clock cells, 920 hold buffers, 1,260 port buffers, 3,996 other repair buffers), wire
