@@ -23,27 +23,32 @@ set_load 5 [all_outputs]
 
 set core [at_mean_arrival core_clk]
 set axi [at_mean_arrival axi_clk]
+# Flow sessions tighten every port budget below by ::budget_margin (ps). Sign-off chooses the budgets' reference
+# register again on its own extracted clock arrivals, and in the final revision's merge (run route-r8) its choice
+# was clocked 12.4 ps later than the flow's, which took an input path from +11.2 ps in the flow to -1.2 ps at
+# sign-off. Sign-off and every other reader of this file take the budgets as written.
+set margin [expr {[info exists ::budget_margin] ? $::budget_margin : 0}]
 
 # Scheduler buses and reset
-set_input_delay {*}$core -max 400 [get_ports {sched* rst_n}]
+set_input_delay {*}$core -max [expr {400 + $margin}] [get_ports {sched* rst_n}]
 set_input_delay {*}$core -min 0 [get_ports {sched* rst_n}]
 
 # Shared events
-set_input_delay {*}$core -max 445 [get_ports shared_event*]
+set_input_delay {*}$core -max [expr {445 + $margin}] [get_ports shared_event*]
 set_input_delay {*}$core -min 0 [get_ports shared_event*]
 
 # Trace stream
-set_output_delay {*}$core -max 356 [get_ports {trace_valid trace_data*}]
+set_output_delay {*}$core -max [expr {356 + $margin}] [get_ports {trace_valid trace_data*}]
 set_output_delay {*}$core -min 0 [get_ports {trace_valid trace_data*}]
-set_input_delay {*}$core -max 356 [get_ports trace_ready]
+set_input_delay {*}$core -max [expr {356 + $margin}] [get_ports trace_ready]
 set_input_delay {*}$core -min 0 [get_ports trace_ready]
 
 # AXI4-Lite slave and its reset
 set axi_inputs [get_ports {axi_aw* axi_w* axi_b* axi_ar* axi_r*} -filter "direction == input"]
 set axi_outputs [get_ports axi_* -filter "direction == output"]
-set_input_delay {*}$axi -max 620 $axi_inputs
+set_input_delay {*}$axi -max [expr {620 + $margin}] $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
-set_output_delay {*}$axi -max 620 $axi_outputs
+set_output_delay {*}$axi -max [expr {620 + $margin}] $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan, a quarter of the chain's clock period
@@ -62,11 +67,11 @@ for {set bit 0} {$bit < $width} {incr bit} {
     lappend axi_scan_out {*}[get_ports "scan_out\[$bit\]"]
   }
 }
-set_input_delay {*}$core -max 222.222 $core_scan_in
+set_input_delay {*}$core -max [expr {222.222 + $margin}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 222.222 $core_scan_out
+set_output_delay {*}$core -max [expr {222.222 + $margin}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$axi -max 444.445 $axi_scan_in
+set_input_delay {*}$axi -max [expr {444.445 + $margin}] $axi_scan_in
 set_input_delay {*}$axi -min 0 $axi_scan_in
-set_output_delay {*}$axi -max 444.445 $axi_scan_out
+set_output_delay {*}$axi -max [expr {444.445 + $margin}] $axi_scan_out
 set_output_delay {*}$axi -min 0 $axi_scan_out

@@ -25,31 +25,36 @@ if {![info exists ::timing_view]} {
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival core_clk]
+# Flow sessions tighten every port budget below by ::budget_margin (ps). Sign-off chooses the budgets' reference
+# register again on its own extracted clock arrivals, and in the final revision's merge (run route-r8) its choice
+# was clocked 12.4 ps later than the flow's, which took an input path from +11.2 ps in the flow to -1.2 ps at
+# sign-off. Sign-off and every other reader of this file take the budgets as written.
+set margin [expr {[info exists ::budget_margin] ? $::budget_margin : 0}]
 
 # Scheduler bus, from the north strip
-set_input_delay {*}$outside -max 450 [get_ports sched_*]
+set_input_delay {*}$outside -max [expr {450 + $margin}] [get_ports sched_*]
 set_input_delay {*}$outside -min 0 [get_ports sched_*]
 
 # Reset, register bus and timestamp, from the south strip
 set south_inputs [get_ports {rst_n reg_valid reg_write reg_addr* reg_wdata* reg_drained ts_value*}]
-set_input_delay {*}$outside -max 450 $south_inputs
+set_input_delay {*}$outside -max [expr {450 + $margin}] $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 # The enable is decoded at the top and lands on a single flop at the edge.
-set_input_delay {*}$outside -max 600 [get_ports reg_enable]
+set_input_delay {*}$outside -max [expr {600 + $margin}] [get_ports reg_enable]
 set_input_delay {*}$outside -min 0 [get_ports reg_enable]
-set_output_delay {*}$outside -max 550 [get_ports reg_rdata*]
+set_output_delay {*}$outside -max [expr {550 + $margin}] [get_ports reg_rdata*]
 set_output_delay {*}$outside -min 0 [get_ports reg_rdata*]
 
 # Record channel to the merge partition
-set_output_delay {*}$outside -max 700 [get_ports {rec_valid rec_null rec_idle rec_data*}]
+set_output_delay {*}$outside -max [expr {700 + $margin}] [get_ports {rec_valid rec_null rec_idle rec_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {rec_valid rec_null rec_idle rec_data*}]
-set_input_delay {*}$outside -max 400 [get_ports rec_credit]
+set_input_delay {*}$outside -max [expr {400 + $margin}] [get_ports rec_credit]
 set_input_delay {*}$outside -min 0 [get_ports rec_credit]
 
 # Scan
-set_input_delay {*}$outside -max 580 [get_ports scan_en]
+set_input_delay {*}$outside -max [expr {580 + $margin}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 272 [get_ports scan_in*]
+set_input_delay {*}$outside -max [expr {272 + $margin}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 272 [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {272 + $margin}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -163,25 +163,12 @@ proc path_cell_outputs {delay slack_max args} {
   return $candidates
 }
 
-# The data-path cells of paths from the input ports and to the output ports with setup slack under margin_ps.
-# A port's budget counts from the register nearest the mean clock arrival, and which register that is turns on
-# fractions of a picosecond among thousands: on run route-r8's final merge the flow's session took one clocked
-# 389.6 ps late at SS and sign-off's one clocked 402.0 ps late, so a path from src0_valid read +1.4 ps in the flow
-# and -11.0 ps at sign-off.
-proc port_path_cell_outputs {margin_ps} {
-  return [concat [path_cell_outputs max $margin_ps -from [all_inputs -no_clocks]] \
-    [path_cell_outputs max $margin_ps -to [all_outputs]]]
-}
-
 # Setup by swaps to a faster flavour: every data-path cell of each path that misses setup, the launching register
 # among them, gets the next faster flavour, one step a round. Returns the number of swaps.
-proc setup_swaps {rounds {port_margin_ps 0}} {
+proc setup_swaps {rounds} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set candidates [path_cell_outputs max 0]
-    if {$port_margin_ps > 0} {
-      lappend candidates {*}[port_path_cell_outputs $port_margin_ps]
-    }
     set taken {}
     foreach pins $candidates {
       foreach name $pins {
@@ -281,9 +268,6 @@ puts "eco electrical violations $electrical"
 set eco_setup_limit 50
 set eco_hold_margin 2
 set eco_setup_margin 5
-# Margin of the port paths after the route, over the spread of the budgets' reference register (see
-# port_path_cell_outputs)
-set eco_port_margin 15
 if {$setup < -$eco_setup_limit} {
   puts [format "eco setup miss %.1f ps is beyond %d ps: no repair here" $setup $eco_setup_limit]
 }
@@ -460,16 +444,14 @@ if {$met_as_read || $setup < -$eco_setup_limit} {
   # Swaps after the route
   # The routed repair aims at its margin on the global router's estimate of the rerouted nets, and the route can
   # come out slower: run route-r8's final merge aimed at +5 ps and read -4.1 ps once routed and extracted. So the
-  # routed result is extracted in a session of its own, and where it misses setup, or a port path is under the
-  # port margin, the swap rounds run once more on it. A swap keeps every wire, so no route follows; a level that
-  # meets both after its route is left as routed.
+  # routed result is extracted in a session of its own, and where it misses setup, the swap rounds run once more
+  # on it. A swap keeps every wire, so no route follows; a level that meets setup after its route is left as
+  # routed. Port paths keep the margin over sign-off's reference register through the constraints' budget margin.
   extract_and_read eco_after $out/13_eco.odb
   lassign [slack_summary] setup hold
-  set short_ports [llength [port_path_cell_outputs $eco_port_margin]]
-  puts "eco port paths under the $eco_port_margin ps margin after the route: $short_ports"
-  if {$setup < 0 || $short_ports > 0} {
+  if {$setup < 0} {
     set routed [routed_nets]
-    puts "eco setup swaps after the route [setup_swaps 2 $eco_port_margin]"
+    puts "eco setup swaps after the route [setup_swaps 2]"
     puts "eco hold swaps after the route [hold_swaps $eco_hold_margin 15 6]"
     lassign [slack_summary] setup hold
     if {[routed_nets] != $routed} {

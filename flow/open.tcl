@@ -49,7 +49,16 @@ if {[file extension $::env(INPUT)] eq ".v"} {
 # paths get hold repair too. No mode switches scan_en at the functional rate, so its setup is not timed here.
 # A check that must see the constraints as sign-off reads them sets signoff_constraints first. Once the clock
 # tree is built the SDC is read again, so that the port budgets count from the tree's mean arrival.
+# Flow sessions tighten every port budget by flow_budget_margin (ps), over the spread of the budgets' reference
+# register between the flow and sign-off (see the constraints). A check that reads the constraints as sign-off
+# does and a timing view take the budgets as written.
+set flow_budget_margin 15
 proc read_constraints {} {
+  if {[info exists ::signoff_constraints] || [info exists ::timing_view]} {
+    unset -nocomplain ::budget_margin
+  } else {
+    set ::budget_margin $::flow_budget_margin
+  }
   tee -variable sdc_messages [list read_sdc $::env(SDC)]
   if {[regexp -line {^.*\[WARNING [A-Z]+-[0-9]+\].*$} $sdc_messages warning]} {
     error "constraints $::env(SDC): $warning"
