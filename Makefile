@@ -363,14 +363,19 @@ own-checks:
 # make signoff builds both revisions from their sources and judges every level of each. A level's whole run starts
 # as soon as its GDS is built, and the top's run waits for its partitions' runs, since its check of the levels
 # reads them. Each run's verdict is kept in build/REV/verdicts, with its output beside it, so that one level's
-# failure stops no other level's run. The own checks of each revision, the comparison of the revisions and the
-# hand-off views of both follow. Anything but SIGNOFF PASS (OPEN and PARTIAL exit 0 too) or a failed own check fails
-# the target, after all have run. A standalone signoff-LEVEL run fails at once.
-# Order: a final floorplan is checked against the base's, so the base's partitions are floorplanned first. The
-# base revision and the final's partitions then go side by side, and the final's top follows the base's top.
+# failure stops no other level's run; the own checks' result is kept there too and runs beside the top's sign-off.
+# The comparison of the revisions and the hand-off views of both follow. Anything but SIGNOFF PASS (OPEN and
+# PARTIAL exit 0 too) or a failed own check fails the target, after all have run. A standalone signoff-LEVEL run
+# fails at once.
+# Order: a final level is held to the base's pins and outline, so its floorplan reads the base's floorplan and its
+# sign-off the base's routed database. The base's partitions are floorplanned first. Then the partitions of both
+# revisions are laid out side by side, and the base's are judged and its top floorplanned. Then both revisions
+# finish side by side: the final's partitions are judged, both tops are laid out and judged, and the own checks run.
+# The final's top run waits for the base's top database (wait_for_base).
 # Both merges route at about the same time, at about 17 GB each (run route-r7), within this machine's 48 GB.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff-logs
+BASE_PID := $(SIGNOFF_LOGS)/base.pid
 
 routed: $(foreach level,$(LEVELS),gds-$(level))
 
@@ -380,6 +385,14 @@ SIGNOFF_RECORD ?=
 
 verdict = $(BUILD)/verdicts/$(1)
 level_configs = signoff/$(1).toml signoff/$(1).$(REV).toml signoff/$(1).limits.toml
+
+# A final level's run reads the base's routed database of the level ([frozen] in its configuration). While the
+# base's make, whose process id make signoff keeps in BASE_PID, still runs, it waits for the base's GDS of the
+# level, which is written after that database is whole. From a clean build that GDS is new; a GDS left from an
+# earlier build ends the wait at once, even if the base's make then writes the database again.
+frozen_start = $(if $(filter final,$(REV)),build/base/$(1)/final/$(1).gds)
+wait_for_base = while [ ! -e $(1) ] && [ -s $(BASE_PID) ] && kill -0 $$$$(cat $(BASE_PID)) 2>/dev/null; do sleep 30; done; \
+	test -e $(1) || { echo "no $(1) for the final revision's run"; exit 1; }
 
 # Explicit rules, since make takes no pattern rule for a phony target
 signoff_run = signoff run signoff/$(1).toml -D variant=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
@@ -391,34 +404,47 @@ signoff-$(1): gds-$(1)
 $(call verdict,$(1)): $(BUILD)/$(1)/final/$(1).gds $(call level_configs,$(1)) \
 		$(if $(filter crux_pmu,$(1)),$(foreach partition,$(PARTITIONS),$(call verdict,$(partition))))
 	@mkdir -p $$(@D)
+	$(if $(call frozen_start,$(1)),@$(call wait_for_base,$(call frozen_start,$(1))))
 	$(call signoff_run,$(1)) > $$@.log 2>&1; tail -1 $$@.log
 	@sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $$@.log | tail -1 > $$@
 	@test -s $$@ || echo "no verdict" > $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_signoff,$(level))))
 
-# One revision: every level's whole run, then the own checks
-signoff-rev: $(foreach level,$(LEVELS),$(call verdict,$(level)))
+# The own checks' result as a word, PASS or FAIL, with their output beside it
+$(BUILD)/verdicts/own-checks: routed
+	@mkdir -p $(@D)
+	$(MAKE) own-checks > $@.log 2>&1 && echo PASS > $@ || echo FAIL > $@
+	@echo "own checks ($(REV)): $$(cat $@)"
+
+# One revision: every level's whole run, with the own checks beside the top's
+signoff-rev: $(foreach level,$(LEVELS),$(call verdict,$(level))) $(BUILD)/verdicts/own-checks
 	status=0; \
-	$(foreach level,$(LEVELS),echo "verdict $(level) ($(REV)): $$(cat $(call verdict,$(level)))"; \
+	$(foreach level,$(LEVELS) own-checks,echo "verdict $(level) ($(REV)): $$(cat $(call verdict,$(level)))"; \
 		test "$$(cat $(call verdict,$(level)))" = PASS || status=1;) \
-	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(BASE_PID); \
 	status=0; \
 	$(MAKE) -j 2 REV=base floorplan-crux_sched floorplan-crux_merge > $(SIGNOFF_LOGS)/base-floorplans.log 2>&1 \
 		|| status=1; \
-	$(MAKE) -j 2 -k REV=base signoff-rev > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	$(MAKE) -j 2 -k REV=final $(foreach partition,$(PARTITIONS),build/final/verdicts/$(partition)) \
-		> $(SIGNOFF_LOGS)/final-partitions.log 2>&1 & partitions=$$!; \
-	wait $$base || status=1; wait $$partitions || status=1; \
-	$(MAKE) -k REV=final signoff-rev > $(SIGNOFF_LOGS)/final.log 2>&1 || status=1; \
+	$(MAKE) -j 3 -k REV=base $(foreach partition,$(PARTITIONS),build/base/verdicts/$(partition)) floorplan-crux_pmu \
+		> $(SIGNOFF_LOGS)/base-partitions.log 2>&1 & base=$$!; \
+	$(MAKE) -j 2 -k REV=final $(foreach partition,$(PARTITIONS),gds-$(partition)) \
+		> $(SIGNOFF_LOGS)/final-partitions.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	$(MAKE) -j 3 -k REV=base signoff-rev > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; echo $$base > $(BASE_PID); \
+	$(MAKE) -j 3 -k REV=final signoff-rev > $(SIGNOFF_LOGS)/final.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	rm -f $(BASE_PID); \
 	grep -h "^verdict\|^SIGNOFF\|^result" $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/final.log; \
 	$(MAKE) compare || status=1; \
-	$(MAKE) REV=base handoff || status=1; \
-	$(MAKE) REV=final handoff || status=1; \
+	$(MAKE) REV=base handoff > $(SIGNOFF_LOGS)/handoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) REV=final handoff > $(SIGNOFF_LOGS)/handoff-final.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	grep -h "^handoff" $(SIGNOFF_LOGS)/handoff-base.log $(SIGNOFF_LOGS)/handoff-final.log; \
 	exit $$status
 
 .PHONY: signoff signoff-rev routed $(foreach level,$(LEVELS),signoff-$(level))
