@@ -392,7 +392,11 @@ without them (in a counter partition at SS, setup arcs by 14 to 27 ps and hold a
 output arcs are left as written: the cluster top derates them as cell delays. A cluster top that applies its own
 derates should therefore not derate the check arcs of these models again.
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction. The constraints read
-``/opt/signoff/sdc.tcl`` for the mean clock arrival that the budgets count from.
+``/opt/signoff/sdc.tcl`` for the mean clock arrival that the budgets count from. Each functional constraint file
+adds the Tcl variable ``budget_margin`` to every ``-max`` budget where it is set, and 0 where it is not. The
+block's own flow sets it to 15 ps, since sign-off chooses the budgets' reference register again on its own
+extracted wires; sign-off and a cluster top that reads these files leave it unset and time the budgets in the
+table above.
 
 .. list-table:: Corners
    :header-rows: 1
