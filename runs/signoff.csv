@@ -2,33 +2,33 @@ name,figure,value
 crux_merge-base,bench_capture_latency_cycles,2
 crux_merge-base,bench_drain_cycles_per_counter,1
 crux_merge-base,bench_trace_records_per_cycle,1
-crux_merge-base,cell_area_um2,5820.51
+crux_merge-base,cell_area_um2,5813.72
 crux_merge-base,core_area_um2,11816.1
 crux_merge-base,die_area_um2,12030.2
 crux_merge-base,excepted_endpoints,0
 crux_merge-base,exceptions,2
-crux_merge-base,hold_slack_ns,0.002208
+crux_merge-base,hold_slack_ns,0.001855
 crux_merge-base,period_ns,0.888889
-crux_merge-base,power_mw,14.5974
-crux_merge-base,setup_slack_ns,0.002696
+crux_merge-base,power_mw,14.5701
+crux_merge-base,setup_slack_ns,0.00481
 crux_merge-base,synth_cells,36108
 crux_merge-base,timed_endpoints,25658
-crux_merge-base,wire_length_um,386828
+crux_merge-base,wire_length_um,399837
 crux_merge-final,bench_capture_latency_cycles,2
 crux_merge-final,bench_drain_cycles_per_counter,1
 crux_merge-final,bench_trace_records_per_cycle,1
-crux_merge-final,cell_area_um2,5997.56
+crux_merge-final,cell_area_um2,5998.53
 crux_merge-final,core_area_um2,11816.1
 crux_merge-final,die_area_um2,12030.2
 crux_merge-final,excepted_endpoints,0
 crux_merge-final,exceptions,2
-crux_merge-final,hold_slack_ns,0.002015
+crux_merge-final,hold_slack_ns,0.002141
 crux_merge-final,period_ns,0.888889
-crux_merge-final,power_mw,14.5367
-crux_merge-final,setup_slack_ns,-0.00117
+crux_merge-final,power_mw,14.5469
+crux_merge-final,setup_slack_ns,0.003782
 crux_merge-final,synth_cells,36392
 crux_merge-final,timed_endpoints,25802
-crux_merge-final,wire_length_um,388634
+crux_merge-final,wire_length_um,389025
 crux_pmu-base,bench_capture_latency_cycles,2
 crux_pmu-base,bench_drain_cycles_per_counter,1
 crux_pmu-base,bench_trace_records_per_cycle,1
@@ -62,30 +62,30 @@ crux_pmu-final,wire_length_um,210477
 crux_sched-base,bench_capture_latency_cycles,2
 crux_sched-base,bench_drain_cycles_per_counter,1
 crux_sched-base,bench_trace_records_per_cycle,1
-crux_sched-base,cell_area_um2,3385.01
+crux_sched-base,cell_area_um2,3405.23
 crux_sched-base,core_area_um2,7377.25
 crux_sched-base,die_area_um2,7558.27
 crux_sched-base,excepted_endpoints,0
 crux_sched-base,exceptions,2
-crux_sched-base,hold_slack_ns,0.003725
+crux_sched-base,hold_slack_ns,0.002064
 crux_sched-base,period_ns,0.888889
-crux_sched-base,power_mw,13.0704
-crux_sched-base,setup_slack_ns,0.02341
+crux_sched-base,power_mw,13.1194
+crux_sched-base,setup_slack_ns,0.030279
 crux_sched-base,synth_cells,20927
 crux_sched-base,timed_endpoints,15902
-crux_sched-base,wire_length_um,156028
+crux_sched-base,wire_length_um,157309
 crux_sched-final,bench_capture_latency_cycles,2
 crux_sched-final,bench_drain_cycles_per_counter,1
 crux_sched-final,bench_trace_records_per_cycle,1
-crux_sched-final,cell_area_um2,3669.1
+crux_sched-final,cell_area_um2,3670.49
 crux_sched-final,core_area_um2,7377.25
 crux_sched-final,die_area_um2,7558.27
 crux_sched-final,excepted_endpoints,0
 crux_sched-final,exceptions,2
-crux_sched-final,hold_slack_ns,0.002272
+crux_sched-final,hold_slack_ns,0.002064
 crux_sched-final,period_ns,0.888889
-crux_sched-final,power_mw,13.2578
-crux_sched-final,setup_slack_ns,0.018854
+crux_sched-final,power_mw,13.2468
+crux_sched-final,setup_slack_ns,0.013954
 crux_sched-final,synth_cells,22189
 crux_sched-final,timed_endpoints,17074
-crux_sched-final,wire_length_um,180270
+crux_sched-final,wire_length_um,180967
