@@ -372,6 +372,72 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 8,261 (own)
      - 1,075
+   * - ``route-r9``
+     - ``abff448`` (release run)
+     - ``crux_sched`` base
+     - GDS, SIGNOFF PASS (27 checks)
+     - +30.3 (sign-off)
+     - 0 (sign-off)
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 23,188
+     - 3,405
+   * - ``route-r9``
+     - ``abff448`` (release run)
+     - ``crux_merge`` base
+     - GDS, SIGNOFF FAIL (26 passed; clocks: slew 73.9 ps at TT on one leaf)
+     - +4.8 (sign-off)
+     - 0 (sign-off)
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 41,070
+     - 5,814
+   * - ``route-r9``
+     - ``abff448`` (release run)
+     - ``crux_pmu`` base
+     - GDS, SIGNOFF FAIL (27 passed; levels reads the merge's FAIL)
+     - +25.2 (sign-off)
+     - 0 (sign-off)
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 8,913 (own)
+     - 1,118
+   * - ``route-r9``
+     - ``abff448`` (release run)
+     - ``crux_sched`` final
+     - GDS, SIGNOFF PASS (28 checks)
+     - +14.0 (sign-off)
+     - 0 (sign-off)
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 25,050
+     - 3,670
+   * - ``route-r9``
+     - ``abff448``; judged again at ``0b9ce43``
+     - ``crux_merge`` final
+     - GDS, SIGNOFF PASS (28 checks) once its stale pending row was removed; the release run's own run failed on that row alone
+     - +3.8 (sign-off)
+     - 0 (sign-off)
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 42,598
+     - 5,999
+   * - ``route-r9``
+     - ``abff448``; judged again in the same build
+     - ``crux_pmu`` final
+     - GDS, SIGNOFF PASS (29 checks); the release run's own run of it was ended by the kernel (memory)
+     - +16.7 (sign-off)
+     - 0 (sign-off)
+     - +2.6 (sign-off)
+     - 0
+     - 0
+     - 8,204 (own)
+     - 1,067
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
-``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst`` and ``route-r8.rst``.
+``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst`` and ``route-r9.rst``.

@@ -32,33 +32,33 @@ crux_merge-final,wire_length_um,389025
 crux_pmu-base,bench_capture_latency_cycles,2
 crux_pmu-base,bench_drain_cycles_per_counter,1
 crux_pmu-base,bench_trace_records_per_cycle,1
-crux_pmu-base,cell_area_um2,1089.3
+crux_pmu-base,cell_area_um2,1117.92
 crux_pmu-base,core_area_um2,57188.7
 crux_pmu-base,die_area_um2,57702.2
 crux_pmu-base,excepted_endpoints,0
 crux_pmu-base,exceptions,2
-crux_pmu-base,hold_slack_ns,3.7e-05
+crux_pmu-base,hold_slack_ns,0.005342
 crux_pmu-base,period_ns,0.888889
-crux_pmu-base,power_mw,68.2572
-crux_pmu-base,setup_slack_ns,0.027621
+crux_pmu-base,power_mw,68.4679
+crux_pmu-base,setup_slack_ns,0.025169
 crux_pmu-base,synth_cells,2049
 crux_pmu-base,timed_endpoints,6182
-crux_pmu-base,wire_length_um,206849
+crux_pmu-base,wire_length_um,211593
 crux_pmu-final,bench_capture_latency_cycles,2
 crux_pmu-final,bench_drain_cycles_per_counter,1
 crux_pmu-final,bench_trace_records_per_cycle,1
-crux_pmu-final,cell_area_um2,1075.25
+crux_pmu-final,cell_area_um2,1066.82
 crux_pmu-final,core_area_um2,57188.7
 crux_pmu-final,die_area_um2,57702.2
 crux_pmu-final,excepted_endpoints,0
 crux_pmu-final,exceptions,2
-crux_pmu-final,hold_slack_ns,0.004779
+crux_pmu-final,hold_slack_ns,0.002644
 crux_pmu-final,period_ns,0.888889
-crux_pmu-final,power_mw,68.9544
-crux_pmu-final,setup_slack_ns,0.016203
+crux_pmu-final,power_mw,68.9332
+crux_pmu-final,setup_slack_ns,0.016727
 crux_pmu-final,synth_cells,2056
 crux_pmu-final,timed_endpoints,6454
-crux_pmu-final,wire_length_um,210477
+crux_pmu-final,wire_length_um,212153
 crux_sched-base,bench_capture_latency_cycles,2
 crux_sched-base,bench_drain_cycles_per_counter,1
 crux_sched-base,bench_trace_records_per_cycle,1
