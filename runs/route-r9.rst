@@ -75,9 +75,16 @@ tighter than sign-off's)::
     crux_merge final    +20.1    +19.8   -6.4 / +3.2     -29.1 / +11.0, -28.8 / +3.4            -41.7 / -6.0, +4.2 / +2.1
 
 The base counter partition's ECO met by 5 hold swaps without a route; the final's met as read. The base merge's
-ECO swapped 105 cells for setup and 16 for hold (-26.7 ps, -6.0 ps), then repaired and rerouted 44 nets to 0
-violations. The final merge's ECO swapped 204 and 20 cells (-9.3 ps, +2.0 ps), repaired and rerouted 20 nets, read
--12.0 ps on the routed result and swapped 5 more cells to +4.2 ps.
+ECO swapped 105 cells for setup and 16 for hold (-26.7 ps, -6.0 ps), then repaired and rerouted 44 nets; its route
+stopped once on a pin without an access point (the scan enable of ``u_shared.counts[754]_reg``), removed that net's
+wires and ended its second attempt with 394 violations by the router's own count (211 shorts, 116 end-of-line
+keep-outs, 26 metal spacing, 21 cut spacing, 15 end-of-line spacing; the most on ``net3956``, ``net3932`` and
+``net3919``). The final merge's ECO swapped 204 and 20 cells (-9.3 ps, +2.0 ps), repaired and rerouted 20 nets,
+ended its route with 11 violations, read -12.0 ps on the routed result and swapped 5 more cells to +4.2 ps. The ECO
+script passes a routed database on whatever its route's last count, and nothing in the flow failed on these; the
+main routes of every level ended at 0. Sign-off's DRC passed both merges on the 36 of 135 windows that its deck
+runs on, and its LVS, which traces the GDS's metal to the cells' pins, passed both. Whether the router's markers are
+real in the GDS was not traced.
 
 Whole sign-off runs (``signoff run signoff/LEVEL.toml -D variant=REV -j 8 --record``, run by make in the clone)::
 
@@ -114,9 +121,10 @@ the ECO's routed repair. A first run stopped on a script error (a net looked up 
 1. The global router's incremental end stopped with GRT-0232 (routing congestion too high) after the two moved
    drivers' nets were routed again; the same ECO without the moves had ended normally.
 2. With the clock nets' non-default rules taken off before the global router's start, and its end allowing
-   congestion, the ECO's detailed route stalled at 442 violations (228 shorts and 131 end-of-line spacing, spread
-   over the die) from its third iteration on, and the routed result read hold -5.3 ps. The clock pins' worst slew
-   on that result fell to 57.1 ps at SS.
+   congestion, the ECO's detailed route stalled at 442 violations (228 shorts and 131 end-of-line keep-outs,
+   spread over the die) from its third iteration on, and the routed result read hold -5.3 ps. The clock pins'
+   worst slew on that result fell to 57.1 ps at SS. The release run's own ECO of the same database, without the
+   move, ended its route at 394 violations of the same kinds, so the stall is not the move's alone.
 
 The changes were withdrawn. The leaf's driver should come to its sinks in the tree stage, before any route, where
 the long-leaf pass already places drivers; that reruns every level from the tree stage and was not made here.

@@ -19,7 +19,7 @@ Release 1.0 is not declared. The release run, `route-r9` (record `runs/route-r9.
 | clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 562.5 ps, axi_clk 543.2 ps | core_clk 551.1 ps, axi_clk 565.9 ps | `flow/flat_timing.py`, `route-r9` |
 | clock skew, flat | at most 100 ps | core_clk 89.5 ps, axi_clk 11.6 ps | core_clk 59.1 ps, axi_clk 19.0 ps | `flow/flat_timing.py`, `route-r9` |
 | clock slew at TT | at most 60 ps | 49.8 ps, 73.9 ps (12 pins of one leaf, pending), 35.4 ps | 43.3 ps, 51.1 ps, 23.3 ps | sign-off, `route-r9` |
-| detailed route | no violation | 0 at every level (router and sign-off DRC) | 0 at every level | `route-r9` |
+| detailed route | no violation | sign-off DRC clean at every level (on the windows that its deck runs); the router's own count 0 after every main route, but 394 after the base merge's ECO route (211 shorts) | sign-off DRC clean at every level; the router's count 11 after the final merge's ECO route | sign-off and router, `route-r9` |
 | trace throughput, every source backlogged | 1 record per cycle | 1.0 | 1.0 | bench `workload` in the sign-off runs of `route-r9` |
 | drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | 1.0 | bench `burst`, `route-r9` |
 | capture latency without contention | at most 8 cycles | 2 | 2 | bench `events`, `order`, `route-r9` |
@@ -43,6 +43,7 @@ What is closed:
 What is open:
 - The base merge's clock slew: 73.9 ps at TT against 60 on 12 registers of one leaf of counter 14's configuration clock, whose driver the tree stage placed 27.5 um from its registers' centre (`signoff/pending`). The base top fails its levels check on it. Two ECO trials that moved the driver after the route were withdrawn; the next step is to place leaf drivers at their sinks in the tree stage, which reruns every level from there.
 - `signoff run --release`: not made on the release run's layouts. Runs on the four partitions were started beside the tops' sign-off runs and stopped when the machine ran out of memory (see the record); with the placed-cell row pending the release bars cannot pass at any level, and with the base merge's clock slew open not at the base levels either.
+- The merges' ECO routes ended with violations by the router's own count: 394 in the base merge (211 shorts, 116 end-of-line keep-outs and spacing), 11 in the final merge. The ECO script passes its database on whatever that count, which is a defect of the flow. Sign-off's DRC (on 36 of 135 windows) and its LVS tracing passed both merges; whether the markers are real in the GDS was not traced.
 - Release 1.0: not declared, since the base revision does not pass at every level.
 - The placed-cell count, 142,735 (base) and 151,002 (final) against about 117,000, stands in `signoff/pending` with its breakdown.
 
@@ -53,7 +54,7 @@ Known weaknesses, found in the runs and their reports, none of them hidden by a 
 - The flow's 15 ps budget margin rests on one measured spread of the budgets' reference register (12.4 ps, final merge, `route-r8`). It makes the flow's repairs stronger on port paths in every level: the final counter partition read +4.0 ps after placement (+20.9 ps in `route-r8`), and both merges -5 to -6 ps after the hold stage.
 - OpenROAD's `write_timing_model` leaves the constraints' derates out of the models' setup and hold arcs. `flow/views.tcl` moves each input's arcs by the derates' cost.
 - The merge's binding path runs from a counter's increment register on a gated branch to registers on the ungated tree; flat timing reads +4.9 ps inside the merge in both revisions.
-- An ECO that moves or adds cells makes the router's first pass dirty; the ECO swaps flavours first, which keeps every wire. Moving a clock leaf's driver in the ECO made the global router stop on congestion, and with the clock rules taken off earlier the detailed route stalled at 442 violations.
+- An ECO that moves or adds cells makes the router's first pass dirty; the ECO swaps flavours first, which keeps every wire. Moving a clock leaf's driver in the ECO made the global router stop on congestion, and with the clock rules taken off earlier the detailed route stalled at 442 violations, where the release run's ECO of the same database without the move ended at 394.
 - The ECO takes the clock nets' non-default rules off before it routes, since the reloaded clock wires break that rule's spacing against the rails in the router's own check; the ECO's new wires beside them are held to the LEF's spacing, which sign-off holds every net to.
 - The merge's detailed route took 1 h 43 min (base) and about 1 h 38 min of work (final), over the review's aim of about 1.5 hours.
 - `LOST` saturation is tested by a unit bench of the register window (`make lost-saturation`), since the top-level bench cannot reach 2^32 losses in its time. An enable shorter than 5 cycles cannot be produced from the ports, since the AXI slave accepts one write every 10 cycles, so only the timestamp assertion covers it.
