@@ -228,8 +228,8 @@ between ``clk`` and ``axi_clk`` comes out of the crossing paths' margins, which 
 
 The block's clock trees are built for an insertion delay of at most 595 ps for ``core_clk`` and 714 ps for
 ``axi_clk``, from the port to the registers at SS with the 5% derate, and a skew of at most 100 ps. The flat timing
-of run ``route-r8`` on the base revision measured 551.7 ps and 81.3 ps for ``core_clk`` and 542.8 ps and 11.7 ps
-for ``axi_clk``. The top's trunk reaches the merge's clock pin about 55 ps before the counter partitions' pins, so
+of run ``route-r9`` measured 562.5 ps and 89.5 ps for ``core_clk`` and 543.2 ps and 11.6 ps for ``axi_clk`` on the
+base revision, and 551.1 ps, 59.1 ps, 565.9 ps and 19.0 ps on the final. The top's trunk reaches the merge's clock pin about 55 ps before the counter partitions' pins, so
 that the registers behind all five pins are clocked within 467 to 473 ps at SS; the top's own registers are aimed
 at that mean. The timing views of the top carry the clock latency as clock tree path arcs on each clock pin; they
 are written by ``make handoff`` and were not read for this guide.
@@ -276,8 +276,8 @@ M7 strap of the same net. The static drop is analysed with the supply fed at tho
 cluster's choice, since the analysis takes the supply at the crossing points. The 3% drop budget per rail is split as 2% (12.6 mV) at the top and 1% (6.3 mV) in each partition. The
 counter partitions draw about 3.2 uA/um2, so the M8 straps that feed them must cross the block at most 88 um
 apart: fed only from the die's edges, an M7 strap over a counter partition would drop about 46 mV.
-Sign-off measured 0.64% at the top, 0.16% in the counter partition and 0.26% in the merge of the base revision
-(runs ``route-r8`` and ``route-r7``).
+Sign-off measured 0.64% at the top, 0.21% in the counter partition and 0.22% in the merge of the base revision,
+and 0.64%, 0.15% and 0.27% in the final (run ``route-r9``).
 
 Routing layers and keep-outs
 ----------------------------
@@ -421,19 +421,22 @@ on that model and is an estimate. The static drop takes each SRAM at 3 mW rather
 Verification status
 -------------------
 
-Base revision: every level passes its whole sign-off run on the GDS that it judges (the counter partition and the
-merge in run ``route-r7``, the top in run ``route-r8``), and the project's own checks pass on it, among them flat
-timing across the levels (setup +4.3 ps, hold +2.2 ps at FF). Final revision (run ``route-r8``): the counter
-partition passes its whole run; the merge misses setup by 1.2 ps at SS on one input port path and stands open in
-``signoff/pending``; the top passes every check of its whole run but levels, which reads the merge's OPEN, and flat timing across the final revision's levels passes (setup +4.8 ps, hold +2.0 ps at FF). Sign-off times the top with the partitions' timing views as given and
-does not compare a view with its layout, so the flat timing of ``make flat`` is the check that covers that.
+Run ``route-r9`` (``make signoff`` from a clean clone of ``abff448``) built and judged both revisions. Final
+revision: every level passes its whole sign-off run (the merge and the top judged again in the same build, for the
+reasons in the run's record), and flat timing across its levels passes (setup +4.9 ps, hold +2.1 ps at FF). Base
+revision: the counter partition passes; the merge fails one check, the clock slew at TT of one clock leaf (73.9 ps
+against 60, in ``signoff/pending``), and the top passes every check but levels, which reads the merge's FAIL; flat
+timing passes (setup +4.9 ps, hold +1.9 ps at FF). The merges' ECO routes ended with violations by the router's own
+count (394 in the base, 11 in the final), where sign-off's DRC, on the windows that its deck runs, and its LVS
+tracing passed. Sign-off times the top with the partitions' timing views as given and does not compare a view with
+its layout, so the flat timing of ``make flat`` is the check that covers that.
 
-``make handoff`` built all twelve files at each level of the final revision, and at the two partitions of the base
-revision; the base top's hand-off files were not built in ``route-r8``, since the ECO script changed after the base
-top was signed off and make would first lay it out again. The partitions' pin files are the same in both
-revisions, and so are the merge's abstracts. The counter partition's two abstracts have the same pins and routing
-obstructions; their threshold-voltage layer obstructions differ by 0.011 um at the west edge, where the final's
-reach further. ``make compare-LEVEL`` passed at every level on the routed databases of ``route-r8`` (and, in an
+``make handoff`` built all twelve files at each level of both revisions in ``route-r9``. In ``route-r8`` the
+partitions' pin files were the same in both revisions, and so were the merge's abstracts; the counter partition's
+two abstracts had the same pins and routing obstructions, and their threshold-voltage layer obstructions differed
+by 0.011 um at the west edge, where the final's reach further. These were not compared again on ``route-r9``'s
+files; its sign-off runs' frozen check held the final's pins, pin order and outline to the base's at every level.
+``make compare-LEVEL`` passed at every level on the routed databases of ``route-r9`` (and, in an
 earlier run, failed on a copy of the counter partition with one SRAM moved by 0.216 um and on a copy with one VSS
 strap removed). The abstract has not been checked in a cluster-level DRC, and the timing views cover the
 functional mode only.
