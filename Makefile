@@ -372,7 +372,9 @@ own-checks:
 # revisions are laid out side by side, and the base's are judged and its top floorplanned. Then both revisions
 # finish side by side: the final's partitions are judged, both tops are laid out and judged, and the own checks run.
 # The final's top run waits for the base's top database (wait_for_base).
-# Both merges route at about the same time, at about 17 GB each (run route-r7), within this machine's 48 GB.
+# Memory: both merges route at about the same time, at about 16 GB each. In run route-r9 both counter partitions'
+# routes (10 to 12 GB each) still ran beside the base merge's when the final merge's began, and that route was held
+# by hand until they had ended; the target does not order the routes by memory itself.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff-logs
 BASE_PID := $(SIGNOFF_LOGS)/base.pid
