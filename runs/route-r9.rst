@@ -188,11 +188,19 @@ The whole target took 17,288 s (4 h 48 min), from 20:14 to 01:02, and exited 2: 
 Release runs
 ------------
 
-``signoff run --release`` was not made on these layouts. Runs on the four partitions were started at 00:33 from a
-clone of ``51404da`` beside the working checkout (so that the lock is compared), its build linked to the release
-run's, each with its own ``--out`` and ``-j 2``; their lock checks passed, and they were stopped at 00:41, when the
-kernel had ended the final top's sign-off run for want of memory. With the placed-cell row pending, the release
-bars cannot pass at any level, and the base merge's clock slew keeps the base levels from passing in any case.
+``signoff run signoff/LEVEL.toml -D variant=REV --release`` with its own ``--out``, from a clone of ``51404da``
+beside the working checkout (so that the lock is compared), its build linked to the release run's. A first set on
+the four partitions (``-j 2``, from 00:33) was stopped at 00:41, when the kernel had ended the final top's
+sign-off run for want of memory. The second set (``-j 3``, from 01:12)::
+
+    SIGNOFF PASS crux_sched-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS crux_sched-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL crux_merge-base (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS crux_merge-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every one of them passed its lock and record checks; the base merge fails clocks as in its whole run. The final
+top's release run (``-j 8``, from 01:36) had not finished when this record was written, and gave no verdict here.
+The base top's release run was not made, since its levels check reads the base merge's FAIL.
 
 Layout pictures: ``doc/img/crux_pmu_routed.png`` (base) and ``doc/img/crux_pmu_final_routed.png`` (final), drawn by
 ``flow/picture.py`` from the three final databases of each revision of this run.

@@ -8,7 +8,7 @@ The routed top, base revision (run `route-r9`): the four counter partitions and 
 
 ## Status
 
-Release 1.0 is not declared. The release run, `route-r9` (record `runs/route-r9.rst`), built both revisions at every level from a clean clone of `abff448` with `make signoff` in 4 h 48 min and judged every level with a whole sign-off run. The final revision passes at every level (its merge and top judged again in the same build, for the reasons in the record). The base revision does not: its merge fails one check, the clock slew of one clock leaf, so its top fails its levels check. `signoff/pending` keeps the placed-cell count open, which the release bars do not allow. The figures in this file come from that run and its re-runs; the flow of `abff448` built every layout.
+Release 1.0 is not declared. The release run, `route-r9` (record `runs/route-r9.rst`), built both revisions at every level from a clean clone of `abff448` with `make signoff` in 4 h 48 min and judged every level with a whole sign-off run. The final revision passes at every level (its merge and top judged again in the same build, for the reasons in the record). The base revision does not: its merge fails one check, the clock slew of one clock leaf, so its top fails its levels check. `signoff/pending` keeps the placed-cell count and the base merge's clock slew open. The figures in this file come from that run and its re-runs; the flow of `abff448` built every layout.
 
 | target | required | base revision | final revision | run |
 |---|---|---|---|---|
@@ -42,7 +42,7 @@ What is closed:
 
 What is open:
 - The base merge's clock slew: 73.9 ps at TT against 60 on 12 registers of one leaf of counter 14's configuration clock, whose driver the tree stage placed 27.5 um from its registers' centre (`signoff/pending`). The base top fails its levels check on it. Two ECO trials that moved the driver after the route were withdrawn; the next step is to place leaf drivers at their sinks in the tree stage, which reruns every level from there.
-- `signoff run --release`: not made on the release run's layouts. Runs on the four partitions were started beside the tops' sign-off runs and stopped when the machine ran out of memory (see the record); with the placed-cell row pending the release bars cannot pass at any level, and with the base merge's clock slew open not at the base levels either.
+- `signoff run --release` on the release run's layouts, from a clone of `51404da` beside the working checkout (its lock compared), each with its own `--out`: `crux_sched` base SIGNOFF PASS (29 checks) and final SIGNOFF PASS (30); `crux_merge` base fails clocks as above; `crux_merge` final SIGNOFF PASS (30); the final top's release run (`-j 8`, from 01:36) had not finished when this was written and gave no verdict here. The base top's release run was not made, since its levels check reads the base merge's FAIL. A first set of runs on the four partitions was stopped when the machine ran out of memory (see the record).
 - The merges' ECO routes ended with violations by the router's own count: 394 in the base merge (211 shorts, 116 end-of-line keep-outs and spacing), 11 in the final merge. The ECO script passes its database on whatever that count, which is a defect of the flow. Sign-off's DRC (on 36 of 135 windows) and its LVS tracing passed both merges; whether the markers are real in the GDS was not traced.
 - Release 1.0: not declared, since the base revision does not pass at every level.
 - The placed-cell count, 142,735 (base) and 151,002 (final) against about 117,000, stands in `signoff/pending` with its breakdown.
