@@ -199,7 +199,8 @@ sign-off run for want of memory. The second set (``-j 3``, from 01:12)::
     SIGNOFF PASS crux_merge-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every one of them passed its lock and record checks; the base merge fails clocks as in its whole run. The final
-top's release run (``-j 8``, from 01:36) had not finished when this record was written, and gave no verdict here.
+top's release run (``-j 8``, from 01:36) passed 26 checks, lock, frozen, slack, clocks, gatesim, power and ir among
+them, and was stopped at 01:48 during its DRC, before its LVS and mutants, to land this record: it gave no verdict.
 The base top's release run was not made, since its levels check reads the base merge's FAIL.
 
 Layout pictures: ``doc/img/crux_pmu_routed.png`` (base) and ``doc/img/crux_pmu_final_routed.png`` (final), drawn by

@@ -42,7 +42,7 @@ What is closed:
 
 What is open:
 - The base merge's clock slew: 73.9 ps at TT against 60 on 12 registers of one leaf of counter 14's configuration clock, whose driver the tree stage placed 27.5 um from its registers' centre (`signoff/pending`). The base top fails its levels check on it. Two ECO trials that moved the driver after the route were withdrawn; the next step is to place leaf drivers at their sinks in the tree stage, which reruns every level from there.
-- `signoff run --release` on the release run's layouts, from a clone of `51404da` beside the working checkout (its lock compared), each with its own `--out`: `crux_sched` base SIGNOFF PASS (29 checks) and final SIGNOFF PASS (30); `crux_merge` base fails clocks as above; `crux_merge` final SIGNOFF PASS (30); the final top's release run (`-j 8`, from 01:36) had not finished when this was written and gave no verdict here. The base top's release run was not made, since its levels check reads the base merge's FAIL. A first set of runs on the four partitions was stopped when the machine ran out of memory (see the record).
+- `signoff run --release` on the release run's layouts, from a clone of `51404da` beside the working checkout (its lock compared), each with its own `--out`: `crux_sched` base SIGNOFF PASS (29 checks) and final SIGNOFF PASS (30); `crux_merge` base fails clocks as above; `crux_merge` final SIGNOFF PASS (30); the final top's release run (`-j 8`, from 01:36) passed 26 checks, lock and frozen among them, and was stopped at landing during its DRC, so it gave no verdict. The base top's release run was not made, since its levels check reads the base merge's FAIL. A first set of runs on the four partitions was stopped when the machine ran out of memory (see the record).
 - The merges' ECO routes ended with violations by the router's own count: 394 in the base merge (211 shorts, 116 end-of-line keep-outs and spacing), 11 in the final merge. The ECO script passes its database on whatever that count, which is a defect of the flow. Sign-off's DRC (on 36 of 135 windows) and its LVS tracing passed both merges; whether the markers are real in the GDS was not traced.
 - Release 1.0: not declared, since the base revision does not pass at every level.
 - The placed-cell count, 142,735 (base) and 151,002 (final) against about 117,000, stands in `signoff/pending` with its breakdown.
