@@ -229,9 +229,11 @@ between ``clk`` and ``axi_clk`` comes out of the crossing paths' margins, which 
 The block's clock trees are built for an insertion delay of at most 595 ps for ``core_clk`` and 714 ps for
 ``axi_clk``, from the port to the registers at SS with the 5% derate, and a skew of at most 100 ps. The flat timing
 of run ``route-r9`` measured 562.5 ps and 89.5 ps for ``core_clk`` and 543.2 ps and 11.6 ps for ``axi_clk`` on the
-base revision, and 551.1 ps, 59.1 ps, 565.9 ps and 19.0 ps on the final. The top's trunk reaches the merge's clock pin about 55 ps before the counter partitions' pins, so
-that the registers behind all five pins are clocked within 467 to 473 ps at SS; the top's own registers are aimed
-at that mean. The timing views of the top carry the clock latency as clock tree path arcs on each clock pin; they
+base revision, and 551.1 ps, 59.1 ps, 565.9 ps and 19.0 ps on the final. In that run the top's trunk reached the
+merge's clock pin 21 to 30 ps before the counter partitions' pins (154.6 against 176.0 to 181.8 ps in the base,
+153.6 against 177.3 to 183.2 ps in the final, by the views' latencies at SS), so that the registers behind all five
+pins are clocked within 470.9 to 483.2 ps (base) and 481.1 to 488.2 ps (final); the top's own registers are aimed
+at the trunk script's target, 476.7 ps (base) and 488.2 ps (final). The timing views of the top carry the clock latency as clock tree path arcs on each clock pin; they
 are written by ``make handoff`` and were not read for this guide.
 
 Resets
