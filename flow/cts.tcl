@@ -93,6 +93,67 @@ if {[info exists clock_leaf_reach]} {
   detailed_placement
 }
 
+# Leaf drivers at their sinks' centre
+# The tree builder leaves some leaf buffers near their parent rather than among their registers: the buffers that
+# balance levels (clknet_L_B_0 nets) and the leaves of gated branches. In run route-r9's base merge a BUFx12 of
+# counter 14's configuration clock stood 27.5 um from the centre of its 16 registers from this stage on; its
+# routed net came to 3.3 kOhm, and 12 of its clock pins read 73.9 ps of slew at TT against 60. Where a level sets
+# clock_leaf_offset (um), each buffer of a clknet net whose loads are only registers and clock gates, with their
+# centre farther than that from it, is moved to that centre. A net with a buffer or an inverter among its loads
+# (the tree builder adds inverters as dummy loads) is left as it is. The moved buffer's input wire grows by about
+# what its output wire loses, and the input has one load where the output has up to the cluster size. The pass
+# comes after the long-leaf pass: ahead of it (trial on run route-r9's base merge), a moved driver lay more than
+# clock_leaf_reach from its parent, which then got a copy on the clock gate's output, and that gate's registers
+# were clocked 45 ps later. After it, the same trial moved 6 drivers by 20.2 to 28.0 um, and the registers'
+# latency range stayed at 319.5 to 419.0 ps (419.5 before).
+proc leaf_driver_centre {net} {
+  set driver ""
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr count
+  }
+  if {$driver eq "" || $count == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  return [list [$driver getInst] [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+if {[info exists clock_leaf_offset]} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {![string match clknet* [$net getName]]} continue
+    set found [leaf_driver_centre $net]
+    if {$found eq ""} continue
+    lassign $found inst cx cy
+    set box [$inst getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance <= $clock_leaf_offset * 1000} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($cx - [$master getWidth] / 2.0)}] [expr {round($cy - [$master getHeight] / 2.0)}]
+    incr moved
+    puts [format "leaf %s: driver %s moved %.1f um to its sinks' centre %.1f %.1f" [$net getName] [$inst getName] \
+      [expr {$distance / 1000.0}] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+  }
+  puts "leaf drivers moved to their sinks' centre: $moved"
+  detailed_placement
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints

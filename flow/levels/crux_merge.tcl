@@ -73,6 +73,10 @@ set clock_branch_tolerance 15
 # nets in run route-r5's tree, among them the 6 registers whose slew at TT was 68.7 ps; at 30 um it would take
 # 172 sinks of 57 nets, most of them input queue entries whose slew was within the limit.
 set clock_leaf_reach 40
+# A leaf buffer whose registers' centre lies farther than a cluster's diameter from it is moved to that centre,
+# after the long-leaf pass. Run route-r9's base merge failed clock slew at one such leaf, 27.5 um off; the
+# counter partition's worst clock slew was 48.3 ps against 60 (run route-r7), and it keeps its tree as built.
+set clock_leaf_offset 20
 set clock_branch_rounds 4
 # The leave register and its valid flag are clocked up to 30 ps after the mean. Their inputs come through the
 # five-way timestamp compare and the 128-bit select, while their outputs to the staging SRAM keep over 400 ps. A
