@@ -72,7 +72,8 @@ route_detail.threads := 8
 eco.threads := 8
 
 # Scripts that a stage runs besides its own, for every level or for one
-eco.scripts := flow/extract.tcl
+eco.scripts := flow/extract.tcl flow/route_check.tcl
+route_detail.scripts := flow/route_check.tcl
 crux_pmu.cts.scripts := flow/clock_trunk.tcl
 
 # RTL of a level, from its design JSON, unless FILES is given

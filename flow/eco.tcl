@@ -1,6 +1,7 @@
 # ECO on the routed database: setup and hold repair against extracted parasitics, with incremental routing
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/route_check.tcl
 set block [ord::get_db_block]
 file mkdir $out/reports
 
@@ -439,6 +440,7 @@ if {$met_as_read || $setup < -$eco_setup_limit} {
       puts "eco route attempt $attempt: pin $pin has no access point, wires of net [$net getName] removed"
     }
   }
+  route_until_clean $route $out/reports/eco_drc.rpt $route_messages $route_rounds eco
   write_db $out/13_eco.odb
 
   # Swaps after the route
