@@ -369,13 +369,15 @@ own-checks:
 # PARTIAL exit 0 too) or a failed own check fails the target, after all have run. A standalone signoff-LEVEL run
 # fails at once.
 # Order: a final level is held to the base's pins and outline, so its floorplan reads the base's floorplan and its
-# sign-off the base's routed database. The base's partitions are floorplanned first. Then the partitions of both
-# revisions are laid out side by side, and the base's are judged and its top floorplanned. Then both revisions
-# finish side by side: the final's partitions are judged, both tops are laid out and judged, and the own checks run.
-# The final's top run waits for the base's top database (wait_for_base).
-# Memory: both merges route at about the same time, at about 16 GB each. In run route-r9 both counter partitions'
-# routes (10 to 12 GB each) still ran beside the base merge's when the final merge's began, and that route was held
-# by hand until they had ended; the target does not order the routes by memory itself.
+# sign-off the base's routed database. The base's partitions are floorplanned first. Then the base's partitions are
+# laid out and judged and its top floorplanned, while the final's partitions are laid out one after the other, the
+# counter partition first. Then both revisions finish side by side: the final's partitions are judged, both tops
+# are laid out and judged, and the own checks run. The final's top run waits for the base's top database
+# (wait_for_base).
+# Memory: by the router's own peaks a merge's detailed route takes about 16 GB (19.5 GB in its ECO) and a counter
+# partition's about 11 GB. In run route-r9 the final's partitions were laid out side by side, and four routes would
+# have run at once (54 GB on this 47 GB machine) had the final merge's not been held by hand. Laid out one after
+# the other, at most three run at once: both counter partitions' and the base merge's (38 GB), then both merges'.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff-logs
 BASE_PID := $(SIGNOFF_LOGS)/base.pid
@@ -435,7 +437,7 @@ signoff:
 		|| status=1; \
 	$(MAKE) -j 3 -k REV=base $(foreach partition,$(PARTITIONS),build/base/verdicts/$(partition)) floorplan-crux_pmu \
 		> $(SIGNOFF_LOGS)/base-partitions.log 2>&1 & base=$$!; \
-	$(MAKE) -j 2 -k REV=final $(foreach partition,$(PARTITIONS),gds-$(partition)) \
+	$(MAKE) -j 1 -k REV=final $(foreach partition,$(PARTITIONS),gds-$(partition)) \
 		> $(SIGNOFF_LOGS)/final-partitions.log 2>&1 || status=1; \
 	wait $$base || status=1; \
 	$(MAKE) -j 3 -k REV=base signoff-rev > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; echo $$base > $(BASE_PID); \
