@@ -385,7 +385,9 @@ BASE_PID := $(SIGNOFF_LOGS)/base.pid
 routed: $(foreach level,$(LEVELS),gds-$(level))
 
 # After a change that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv, which is
-# committed with the run.
+# committed with the run. signoff refuses --record together with --release (a release run compares its figures with
+# the committed record, which a run of its own writes first): run route-r10, started with both, got SIGNOFF ERROR
+# from every level's run. Release runs are made after the target, each with its own --out.
 SIGNOFF_RECORD ?=
 
 verdict = $(BUILD)/verdicts/$(1)
