@@ -228,8 +228,8 @@ between ``clk`` and ``axi_clk`` comes out of the crossing paths' margins, which 
 
 The block's clock trees are built for an insertion delay of at most 595 ps for ``core_clk`` and 714 ps for
 ``axi_clk``, from the port to the registers at SS with the 5% derate, and a skew of at most 100 ps. The flat timing
-of run ``route-r9`` measured 562.5 ps and 89.5 ps for ``core_clk`` and 543.2 ps and 11.6 ps for ``axi_clk`` on the
-base revision, and 551.1 ps, 59.1 ps, 565.9 ps and 19.0 ps on the final. In that run the top's trunk reached the
+of run ``route-r10`` measured 555.1 ps and 74.5 ps for ``core_clk`` and 567.5 ps and 19.6 ps for ``axi_clk`` on the
+base revision, and 551.3 ps, 60.9 ps, 564.4 ps and 19.7 ps on the final. In run ``route-r9`` the top's trunk reached the
 merge's clock pin 21 to 30 ps before the counter partitions' pins (154.6 against 176.0 to 181.8 ps in the base,
 153.6 against 177.3 to 183.2 ps in the final, by the views' latencies at SS), so that the registers behind all five
 pins are clocked within 470.9 to 483.2 ps (base) and 481.1 to 488.2 ps (final); the top's own registers are aimed
@@ -279,7 +279,7 @@ cluster's choice, since the analysis takes the supply at the crossing points. Th
 counter partitions draw about 3.2 uA/um2, so the M8 straps that feed them must cross the block at most 88 um
 apart: fed only from the die's edges, an M7 strap over a counter partition would drop about 46 mV.
 Sign-off measured 0.64% at the top, 0.21% in the counter partition and 0.22% in the merge of the base revision,
-and 0.64%, 0.15% and 0.27% in the final (run ``route-r9``).
+and 0.64%, 0.16% and 0.27% in the final (run ``route-r10``).
 
 Routing layers and keep-outs
 ----------------------------
@@ -423,14 +423,14 @@ on that model and is an estimate. The static drop takes each SRAM at 3 mW rather
 Verification status
 -------------------
 
-Run ``route-r9`` (``make signoff`` from a clean clone of ``abff448``) built and judged both revisions. Final
-revision: every level passes its whole sign-off run (the merge and the top judged again in the same build, for the
-reasons in the run's record), and flat timing across its levels passes (setup +4.9 ps, hold +2.1 ps at FF). Base
-revision: the counter partition passes; the merge fails one check, the clock slew at TT of one clock leaf (73.9 ps
-against 60, in ``signoff/pending``), and the top passes every check but levels, which reads the merge's FAIL; flat
-timing passes (setup +4.9 ps, hold +1.9 ps at FF). The merges' ECO routes ended with violations by the router's own
-count (394 in the base, 11 in the final), where sign-off's DRC, on the windows that its deck runs, and its LVS
-tracing passed. Sign-off times the top with the partitions' timing views as given and does not compare a view with
+Run ``route-r10`` (``make signoff`` from a clean clone of ``83410dd``, with each level's whole sign-off run made
+by make's verdict targets in the same build) built and judged both revisions. Base revision: every level passes
+its whole sign-off run, and flat timing across its levels passes (setup +4.6 ps, hold +2.0 ps at FF). Final
+revision: the counter partition passes; the merge fails setup (-54.6 ps at SS on the register window's read
+path), hold (-4.7 ps at FF) and one pin's slew, which its ECO left unrepaired (in ``signoff/pending``);
+the top passes every check but levels, which reads the merge's FAIL, and flat timing fails on the merge's misses
+(crossings pass: setup +22.1 ps, hold +17.6 ps at FF).Every detailed route of that run ended at no violation by the router's own count.
+Sign-off times the top with the partitions' timing views as given and does not compare a view with
 its layout, so the flat timing of ``make flat`` is the check that covers that.
 
 ``make handoff`` built all twelve files at each level of both revisions in ``route-r9``. In ``route-r8`` the

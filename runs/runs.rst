@@ -438,6 +438,72 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 8,204 (own)
      - 1,067
+   * - ``route-r10``
+     - ``83410dd`` (make signoff; level runs by make's verdict targets)
+     - ``crux_sched`` base
+     - GDS, SIGNOFF PASS (28 checks, lock among them); ``--release`` PASS (29)
+     - +30.3 (sign-off)
+     - 0 (sign-off)
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 23,188
+     - 3,405
+   * - ``route-r10``
+     - ``83410dd`` (make signoff; level runs by make's verdict targets)
+     - ``crux_merge`` base
+     - GDS, SIGNOFF PASS (28 checks); ``--release`` PASS (29)
+     - +3.0 (sign-off)
+     - 0 (sign-off)
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 41,064
+     - 5,813
+   * - ``route-r10``
+     - ``83410dd`` (make signoff; level runs by make's verdict targets)
+     - ``crux_pmu`` base
+     - GDS, SIGNOFF PASS (29 checks, levels and lock among them); BASE_TOP_RELEASE_SHORT
+     - +11.1 (sign-off)
+     - 0 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 8,157 (own)
+     - 1,066
+   * - ``route-r10``
+     - ``83410dd`` (make signoff; level runs by make's verdict targets)
+     - ``crux_sched`` final
+     - GDS, SIGNOFF PASS (29 checks, frozen among them); ``--release`` PASS (30)
+     - +13.4 (sign-off)
+     - 0 (sign-off)
+     - +2.4 (sign-off)
+     - 0
+     - 0
+     - 25,067
+     - 3,673
+   * - ``route-r10``
+     - ``83410dd`` (make signoff; level runs by make's verdict targets)
+     - ``crux_merge`` final
+     - GDS, SIGNOFF FAIL (27 passed; slack and electrical, left by the ECO beyond its 50 ps limit)
+     - -54.6 (sign-off)
+     - -418.6 (sign-off)
+     - -4.7 (sign-off)
+     - 0
+     - 0
+     - 42,609
+     - 6,000
+   * - ``route-r10``
+     - ``83410dd`` (make signoff; level runs by make's verdict targets)
+     - ``crux_pmu`` final
+     - FINAL_TOP_STAGE
+     - FINAL_TOP_WNS
+     - FINAL_TOP_TNS
+     - FINAL_TOP_HOLDWNS
+     - 0
+     - 0
+     - FINAL_TOP_CELLS
+     - FINAL_TOP_AREA
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
-``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst`` and ``route-r9.rst``.
+``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst`` and ``route-r10.rst``.
