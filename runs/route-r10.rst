@@ -180,7 +180,8 @@ Own checks
   inside the merge (4 endpoints), the crossings +17.6 ps. These are the final merge's own misses. core_clk
   insertion 551.3 ps and skew 60.9 ps; axi_clk 564.4 ps and 19.7 ps. Utilization 54.55% and 53.88%; SLVT share
   10.13% of the design. Scan shift: 22 chains of 185 to 186 flops, 22 of 283 to 284, and 118 of 52 to 284 through
-  the top, 0 wrong bits. Four-state reset simulation and ``LOST`` saturation pass. FINAL_IDLE_POWER
+  the top, 0 wrong bits. Four-state reset simulation and ``LOST`` saturation pass. Idle power 4.924 of 47.429 mW, 10.38%. The
+  own checks' verdict word is FAIL, on flat timing alone.
 
 ``make compare`` passed at all three levels (2, 2 and 5 macros; 11,611, 18,595 and 43,274 VDD shapes and 11,638,
 18,652 and 43,630 VSS shapes, the same in both revisions), and ``make handoff`` built 12 files at every level of
@@ -214,3 +215,12 @@ Noticed
 - The tree stage's leaf centring moved 6 drivers in the base merge (the same 6 as in the trial on ``route-r9``'s
   placement) and 7 in the final merge. The counter partition does not set the offset; its worst clock slew was
   49.8 ps (base) and 38.8 ps (final).
+
+End of the target
+-----------------
+
+The recipe shell of ``make signoff`` was released (SIGCONT) at 08:13. Its second phase found every level's verdict
+file made, but ran both revisions' own checks again, since their target depends on the phony ``routed``; at
+landing, 08:15, the target was stopped by its process ids, so it gave no exit status. The own-check results in
+this record are those of the runs made by make's own-check targets from 06:11 (base) and 07:19 (final). That
+target re-running its own checks is a defect of the Makefile, left for the next pass.

@@ -23,7 +23,7 @@ Release 1.0 is not declared. Run `route-r10` (record `runs/route-r10.rst`) built
 | trace throughput, every source backlogged | 1 record per cycle | 1.0 | 1.0 | bench `workload` in the sign-off runs of `route-r10` |
 | drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | 1.0 | bench `burst`, `route-r10` |
 | capture latency without contention | at most 8 cycles | 2 | 2 | bench `events`, `order`, `route-r10` |
-| idle power, profiling off and drained | at most 14% of full load | 10.46% (4.795 of 45.831 mW) | FINAL_POWER | `tests/power`, `route-r10` |
+| idle power, profiling off and drained | at most 14% of full load | 10.46% (4.795 of 45.831 mW) | 10.38% (4.924 of 47.429 mW) | `tests/power`, `route-r10` |
 | static IR drop | 1% in a partition, 2% at the top | 0.21%, 0.22%, 0.64% | 0.16%, 0.27%, 0.64% | sign-off, `route-r10` |
 | utilization | counter partition 51% (base), 55% (final); merge 53% (base), 56% planned for the final | 50.62%, 52.22% | 54.55%, 53.88% (the final adds less logic to the merge than planned) | `flow/measure.py` in `make own-checks`, `route-r10` |
 | placed cells, all levels | about 117,000 | 141,973 (4 x 23,188 of the counter partition, 41,064 of the merge, 8,157 of the top's own), 21% over, at the floor of 12 counters a partition | 150,730 (4 x 25,067, 42,609, 7,853), 29% over | sign-off's count, `route-r10` |
@@ -44,7 +44,7 @@ What is open:
 - The final merge misses setup by 54.6 ps at SS (28 endpoints) and hold by 4.7 ps at FF (4 endpoints), and one pin of the same read path is over its slew limit (325.4 ps against 320), in `route-r10` (`signoff/pending`). The ECO read that miss on its extracted route, beyond its 50 ps limit, and passed the database on unrepaired; its hold and electrical repair sit behind the same test. The worst path runs from the register window's `selected[14]_reg` through a BUFx3 with 18 loads (177.9 ps) to `reg_rdata[5]_reg`. In `route-r9` the same ECO read -41.7 ps on this level and ended at +4.2 ps. The next step is an ECO that repairs past that limit, or the read path's buffering mended before routing; both rerun levels from the ECO or earlier, which did not fit this session.
 - The final top fails only its levels check, which reads the final merge's FAIL; every other check of its whole run passes (setup +29.6 ps, hold +2.8 ps, IR drop 0.64%, frozen and lock among them). The final revision's own checks fail on flat timing, which reads the merge's misses (-54.6 ps setup and -4.7 ps hold inside the merge; the crossings pass).
 - Release 1.0: not declared, since the final revision does not pass at every level. `signoff run --release` was made on four of the six level and revision pairs (each PASS); the others were not made (the final merge and top, which fail as above).
-- `make signoff` as a target: in `route-r10` it was started with `SIGNOFF_RECORD="--record --release"`, which `signoff` refuses, so its own sign-off runs gave SIGNOFF ERROR; every level's whole run was made in the same build by make's verdict targets with `--record`, while the target's second phase was held (see the record). Its exit status, MAKE_EXIT, therefore does not stand for the levels' verdicts. The Makefile now says that `SIGNOFF_RECORD` cannot carry `--release`.
+- `make signoff` as a target: in `route-r10` it was started with `SIGNOFF_RECORD="--record --release"`, which `signoff` refuses, so its own sign-off runs gave SIGNOFF ERROR; every level's whole run was made in the same build by make's verdict targets with `--record`, while the target's second phase was held (see the record). Released at 08:13, its second phase found every level's verdict made but ran both revisions' own checks again (their target hangs on the phony `routed`), and it was stopped at landing without an exit status; the own-check results above come from the runs of 06:11 and 07:19. The Makefile now says that `SIGNOFF_RECORD` cannot carry `--release`.
 - The placed-cell count, 141,973 (base) and 150,730 (final) against about 117,000, stands in `signoff/pending` with its breakdown.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
