@@ -13,7 +13,7 @@ Release 1.0 is not declared. Run `route-r10` (record `runs/route-r10.rst`) built
 | target | required | base revision | final revision | run |
 |---|---|---|---|---|
 | sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | `crux_sched` PASS (28 checks), `crux_merge` PASS (28), `crux_pmu` PASS (29, levels and lock among them); `--release`: `crux_sched` PASS (29), `crux_merge` PASS (29), `crux_pmu` PASS (30) | `crux_sched` PASS (29, frozen among them; `--release` PASS, 30), `crux_merge` FAIL (27 passed; slack and electrical, pending), `crux_pmu` FAIL (29 passed; levels reads the merge's FAIL) | `route-r10` |
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | +30.3 ps, +3.0 ps, +11.1 ps (counter partition, merge, top) | +13.4 ps, -54.6 ps at SS on 28 endpoints, with hold -4.7 ps at FF and one pin's slew_SHORT, +29.6 ps | sign-off, `route-r10` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | +30.3 ps, +3.0 ps, +11.1 ps (counter partition, merge, top) | +13.4 ps, -54.6 ps (pending), +29.6 ps | sign-off, `route-r10` |
 | hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | +2.1 ps, +2.0 ps, +2.2 ps | +2.4 ps, -4.7 ps (pending), +2.8 ps | sign-off, `route-r10` |
 | setup and hold, flat across the levels | WNS at least 0 | setup +4.6 ps (crossings +4.6 ps, inside the merge +4.7 ps), hold +2.0 ps at FF | setup -54.6 ps inside the merge (26 endpoints; crossings +22.1 ps), hold -4.7 ps at FF inside the merge (crossings +17.6 ps): fails | `flow/flat_timing.py`, `route-r10` |
 | clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 555.1 ps, axi_clk 567.5 ps | core_clk 551.3 ps, axi_clk 564.4 ps | `flow/flat_timing.py`, `route-r10` |
