@@ -418,8 +418,9 @@ $(call verdict,$(1)): $(BUILD)/$(1)/final/$(1).gds $(call level_configs,$(1)) \
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_signoff,$(level))))
 
-# The own checks' result as a word, PASS or FAIL, with their output beside it
-$(BUILD)/verdicts/own-checks: routed
+# The own checks' result as a word, PASS or FAIL, with their output beside it. It hangs on the levels' GDS files,
+# not on the phony routed, which in run route-r10 made make signoff's second phase run the own checks again.
+$(BUILD)/verdicts/own-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds)
 	@mkdir -p $(@D)
 	$(MAKE) own-checks > $@.log 2>&1 && echo PASS > $@ || echo FAIL > $@
 	@echo "own checks ($(REV)): $$(cat $@)"

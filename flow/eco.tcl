@@ -262,16 +262,12 @@ lassign [slack_summary] setup hold
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco electrical violations $electrical"
 
-# Repair only where the routed design misses. An ECO mends the last few picoseconds. A design that misses setup by
-# more than eco_setup_limit goes back to the placement and tree stages, since a detailed route after a change here
-# took up to two hours on the merge (run route-r6); such a database, and one that meets as read, is passed on
-# as read.
-set eco_setup_limit 50
+# Repair only where the routed design misses; a database that meets as read is passed on as read. The ECO repairs
+# however far setup misses. Until run route-r10 a miss of more than 50 ps passed the database on unrepaired, to
+# send it back to the placement and tree stages, which the flow never did: route-r10's final merge read -54.6 ps
+# here and reached sign-off with it, while its base merge read -42.9 ps and closed to +3.0 ps.
 set eco_hold_margin 2
 set eco_setup_margin 5
-if {$setup < -$eco_setup_limit} {
-  puts [format "eco setup miss %.1f ps is beyond %d ps: no repair here" $setup $eco_setup_limit]
-}
 # Hold is met here only with the repair's margin: run route-r8's top read 0.0 ps at FF after its swaps on this
 # extraction and -2.2 ps at sign-off, on the reset input's path into its synchronizer.
 set met_as_read [expr {$setup >= 0 && $hold >= $eco_hold_margin && $electrical == 0}]
@@ -303,7 +299,7 @@ proc cells_changed {before} {
 
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set routed [routed_nets]
-if {$setup >= -$eco_setup_limit && !$met_as_read} {
+if {!$met_as_read} {
   # First by swaps alone, which keep the routing: the drivers of nets over their slew or capacitance limit and the
   # cells of paths that miss setup go to faster flavours, then cells of paths short of hold to slower ones where
   # setup keeps 15 ps. Hold is taken to the margin of the repair below. These swaps are made by replace_cell with
@@ -328,7 +324,7 @@ if {$setup >= -$eco_setup_limit && !$met_as_read} {
   puts "eco electrical violations $electrical"
   puts "eco routed nets [routed_nets] of $routed before the swaps"
 }
-if {$met_as_read || $setup < -$eco_setup_limit} {
+if {$met_as_read} {
   file copy -force $::env(INPUT) $out/13_eco.odb
 } elseif {$setup >= 0 && $hold >= $eco_hold_margin && $electrical == 0 && ![llength [cells_changed $before]] \
     && [routed_nets] == $routed} {
