@@ -463,7 +463,7 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
    * - ``route-r10``
      - ``83410dd`` (make signoff; level runs by make's verdict targets)
      - ``crux_pmu`` base
-     - GDS, SIGNOFF PASS (29 checks, levels and lock among them); BASE_TOP_RELEASE_SHORT
+     - GDS, SIGNOFF PASS (29 checks, levels and lock among them); ``--release`` PASS (30)
      - +11.1 (sign-off)
      - 0 (sign-off)
      - +2.2 (sign-off)
@@ -496,14 +496,14 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
    * - ``route-r10``
      - ``83410dd`` (make signoff; level runs by make's verdict targets)
      - ``crux_pmu`` final
-     - FINAL_TOP_STAGE
-     - FINAL_TOP_WNS
-     - FINAL_TOP_TNS
-     - FINAL_TOP_HOLDWNS
+     - GDS, SIGNOFF FAIL (29 passed; levels reads the merge's FAIL)
+     - +29.6 (sign-off)
+     - 0 (sign-off)
+     - +2.8 (sign-off)
      - 0
      - 0
-     - FINAL_TOP_CELLS
-     - FINAL_TOP_AREA
+     - 7,853 (own)
+     - 1,038
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
 ``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst`` and ``route-r10.rst``.
