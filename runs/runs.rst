@@ -504,6 +504,72 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 7,853 (own)
      - 1,038
+   * - ``route-r11``
+     - ``fb8dde8`` (make signoff, release run; build of ``route-r10`` reused by content stamps)
+     - ``crux_sched`` base
+     - GDS of ``route-r10`` (ECO output the same); SIGNOFF PASS (28 checks); ``--release`` PASS (29)
+     - +30.3 (sign-off)
+     - 0 (sign-off)
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 23,188
+     - 3,405
+   * - ``route-r11``
+     - ``fb8dde8`` (make signoff, release run; build of ``route-r10`` reused by content stamps)
+     - ``crux_merge`` base
+     - GDS of ``route-r10`` (ECO output the same); SIGNOFF PASS (28); ``--release`` PASS (29)
+     - +3.0 (sign-off)
+     - 0 (sign-off)
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 41,064
+     - 5,813
+   * - ``route-r11``
+     - ``fb8dde8`` (make signoff, release run; build of ``route-r10`` reused by content stamps)
+     - ``crux_pmu`` base
+     - GDS of ``route-r10``; SIGNOFF PASS (29, levels and lock among them); ``--release`` PASS (30)
+     - +11.1 (sign-off)
+     - 0 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 8,157 (own)
+     - 1,066
+   * - ``route-r11``
+     - ``fb8dde8`` (make signoff, release run; build of ``route-r10`` reused by content stamps)
+     - ``crux_sched`` final
+     - GDS of ``route-r10`` (ECO output the same); SIGNOFF PASS (29, frozen among them); ``--release`` PASS (30)
+     - +13.4 (sign-off)
+     - 0 (sign-off)
+     - +2.4 (sign-off)
+     - 0
+     - 0
+     - 25,067
+     - 3,673
+   * - ``route-r11``
+     - ``fb8dde8`` (make signoff, release run; build of ``route-r10`` reused by content stamps)
+     - ``crux_merge`` final
+     - GDS after an ECO from ``route-r10``'s route (150 setup and 7 hold swaps, 17 resized, 19 nets rerouted); SIGNOFF PASS (29); ``--release`` PASS (30)
+     - +4.4 (sign-off)
+     - 0 (sign-off)
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 42,610
+     - 6,000
+   * - ``route-r11``
+     - ``fb8dde8`` (make signoff, release run; build of ``route-r10`` reused by content stamps)
+     - ``crux_pmu`` final
+     - GDS, laid out again from the floorplan; SIGNOFF PASS (30, levels, frozen and lock among them); ``--release`` PASS (31)
+     - +20.4 (sign-off)
+     - 0 (sign-off)
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 8,185 (own)
+     - 1,067
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
-``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst`` and ``route-r10.rst``.
+``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst``, ``route-r10.rst`` and ``route-r11.rst``.

@@ -17,15 +17,15 @@ crux_merge-base,wire_length_um,399607
 crux_merge-final,bench_capture_latency_cycles,2
 crux_merge-final,bench_drain_cycles_per_counter,1
 crux_merge-final,bench_trace_records_per_cycle,1
-crux_merge-final,cell_area_um2,5999.66
+crux_merge-final,cell_area_um2,6000.03
 crux_merge-final,core_area_um2,11816.1
 crux_merge-final,die_area_um2,12030.2
 crux_merge-final,excepted_endpoints,0
 crux_merge-final,exceptions,2
-crux_merge-final,hold_slack_ns,-0.004738
+crux_merge-final,hold_slack_ns,0.001802
 crux_merge-final,period_ns,0.888889
-crux_merge-final,power_mw,14.5493
-crux_merge-final,setup_slack_ns,-0.054554
+crux_merge-final,power_mw,14.5529
+crux_merge-final,setup_slack_ns,0.00438
 crux_merge-final,synth_cells,36392
 crux_merge-final,timed_endpoints,25802
 crux_merge-final,wire_length_um,389776
@@ -47,18 +47,18 @@ crux_pmu-base,wire_length_um,209731
 crux_pmu-final,bench_capture_latency_cycles,2
 crux_pmu-final,bench_drain_cycles_per_counter,1
 crux_pmu-final,bench_trace_records_per_cycle,1
-crux_pmu-final,cell_area_um2,1038.14
+crux_pmu-final,cell_area_um2,1066.63
 crux_pmu-final,core_area_um2,57188.7
 crux_pmu-final,die_area_um2,57702.2
 crux_pmu-final,excepted_endpoints,0
 crux_pmu-final,exceptions,2
-crux_pmu-final,hold_slack_ns,0.002787
+crux_pmu-final,hold_slack_ns,0.002295
 crux_pmu-final,period_ns,0.888889
-crux_pmu-final,power_mw,68.9022
-crux_pmu-final,setup_slack_ns,0.029608
+crux_pmu-final,power_mw,68.9238
+crux_pmu-final,setup_slack_ns,0.020353
 crux_pmu-final,synth_cells,2056
 crux_pmu-final,timed_endpoints,6454
-crux_pmu-final,wire_length_um,207102
+crux_pmu-final,wire_length_um,211496
 crux_sched-base,bench_capture_latency_cycles,2
 crux_sched-base,bench_drain_cycles_per_counter,1
 crux_sched-base,bench_trace_records_per_cycle,1
