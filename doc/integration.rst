@@ -11,8 +11,8 @@ budgets.
 Outline and placement
 ---------------------
 
-The outline is being reshaped in this layout pass. The figures below are those of the reshaped outline, as the
-level settings in ``flow/levels/`` give them. The earlier outline (367.632 x 156.60 um) is the one that runs
+The figures below are those of the outline in which both revisions of run ``route-r11`` are built, as the level
+settings in ``flow/levels/`` give them. The earlier outline (367.632 x 156.60 um) is the one that runs
 ``route-r2`` and ``route-r3`` were built in, and figures from those runs are marked as such.
 
 .. list-table::
@@ -229,7 +229,7 @@ between ``clk`` and ``axi_clk`` comes out of the crossing paths' margins, which 
 The block's clock trees are built for an insertion delay of at most 595 ps for ``core_clk`` and 714 ps for
 ``axi_clk``, from the port to the registers at SS with the 5% derate, and a skew of at most 100 ps. The flat timing
 of run ``route-r10`` measured 555.1 ps and 74.5 ps for ``core_clk`` and 567.5 ps and 19.6 ps for ``axi_clk`` on the
-base revision, and 551.3 ps, 60.9 ps, 564.4 ps and 19.7 ps on the final. In run ``route-r9`` the top's trunk reached the
+base revision, and that of run ``route-r11`` 551.3 ps, 59.4 ps, 567.7 ps and 19.2 ps on the final. In run ``route-r9`` the top's trunk reached the
 merge's clock pin 21 to 30 ps before the counter partitions' pins (154.6 against 176.0 to 181.8 ps in the base,
 153.6 against 177.3 to 183.2 ps in the final, by the views' latencies at SS), so that the registers behind all five
 pins are clocked within 470.9 to 483.2 ps (base) and 481.1 to 488.2 ps (final); the top's own registers are aimed
@@ -279,7 +279,8 @@ cluster's choice, since the analysis takes the supply at the crossing points. Th
 counter partitions draw about 3.2 uA/um2, so the M8 straps that feed them must cross the block at most 88 um
 apart: fed only from the die's edges, an M7 strap over a counter partition would drop about 46 mV.
 Sign-off measured 0.64% at the top, 0.21% in the counter partition and 0.22% in the merge of the base revision,
-and 0.64%, 0.16% and 0.27% in the final (run ``route-r10``).
+(run ``route-r10``), and 0.64%, 0.16% and 0.27% in the final (runs ``route-r11`` for the top and the merge,
+``route-r10`` for the counter partition).
 
 Routing layers and keep-outs
 ----------------------------
@@ -423,22 +424,23 @@ on that model and is an estimate. The static drop takes each SRAM at 3 mW rather
 Verification status
 -------------------
 
-Run ``route-r10`` (``make signoff`` from a clean clone of ``83410dd``, with each level's whole sign-off run made
-by make's verdict targets in the same build) built and judged both revisions. Base revision: every level passes
-its whole sign-off run, and flat timing across its levels passes (setup +4.6 ps, hold +2.0 ps at FF). Final
-revision: the counter partition passes; the merge fails setup (-54.6 ps at SS on the register window's read
-path), hold (-4.7 ps at FF) and one pin's slew, which its ECO left unrepaired (in ``signoff/pending``);
-the top passes every check but levels, which reads the merge's FAIL, and flat timing fails on the merge's misses
-(crossings pass: setup +22.1 ps, hold +17.6 ps at FF).Every detailed route of that run ended at no violation by the router's own count.
+Run ``route-r11`` (``make signoff`` from a clean clone of ``fb8dde8``, the release commit, reusing the build of run
+``route-r10`` where the stamps of a stage's inputs were unchanged) built and judged both revisions. Every level of
+both revisions passes its whole sign-off run and ``signoff run --release``: the counter partition, the merge and
+the top, the base's on the layouts of ``route-r10`` and the final merge and top on layouts of ``route-r11``.
+Flat timing across the levels passes in both: base setup +4.6 ps and hold +2.0 ps at FF (``route-r10``), final
+setup +7.3 ps and hold +1.8 ps at FF (``route-r11``; crossings +9.0 ps and +22.5 ps). Every detailed route of
+both runs ended at no violation by the router's own count.
 Sign-off times the top with the partitions' timing views as given and does not compare a view with
 its layout, so the flat timing of ``make flat`` is the check that covers that.
 
-``make handoff`` built all twelve files at each level of both revisions in ``route-r9``. In ``route-r8`` the
+``make handoff`` built all twelve files at each level of both revisions: the base's and the final counter
+partition's in ``route-r10``, the final merge's and top's in ``route-r11``. In ``route-r8`` the
 partitions' pin files were the same in both revisions, and so were the merge's abstracts; the counter partition's
 two abstracts had the same pins and routing obstructions, and their threshold-voltage layer obstructions differed
 by 0.011 um at the west edge, where the final's reach further. These were not compared again on ``route-r9``'s
 files; its sign-off runs' frozen check held the final's pins, pin order and outline to the base's at every level.
-``make compare-LEVEL`` passed at every level on the routed databases of ``route-r9`` (and, in an
+``make compare-LEVEL`` passed at every level on the routed databases of ``route-r11`` (and, in an
 earlier run, failed on a copy of the counter partition with one SRAM moved by 0.216 um and on a copy with one VSS
 strap removed). The abstract has not been checked in a cluster-level DRC, and the timing views cover the
 functional mode only.
