@@ -570,6 +570,72 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 8,185 (own)
      - 1,067
+   * - ``route-r12``
+     - ``fb8dde8`` (make signoff from an empty build folder)
+     - ``crux_sched`` base
+     - GDS (every database as ``route-r10``'s), SIGNOFF PASS (28 checks)
+     - +30.3 (sign-off)
+     - 0 (sign-off)
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 23,188
+     - 3,405
+   * - ``route-r12``
+     - ``fb8dde8`` (make signoff from an empty build folder)
+     - ``crux_merge`` base
+     - GDS (every database as ``route-r10``'s), SIGNOFF PASS (28)
+     - +3.0 (sign-off)
+     - 0 (sign-off)
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 41,064
+     - 5,813
+   * - ``route-r12``
+     - ``fb8dde8`` (make signoff from an empty build folder)
+     - ``crux_pmu`` base
+     - GDS (every database as ``route-r10``'s), SIGNOFF PASS (29, levels and lock among them)
+     - +11.1 (sign-off)
+     - 0 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 8,157 (own)
+     - 1,066
+   * - ``route-r12``
+     - ``fb8dde8`` (make signoff from an empty build folder)
+     - ``crux_sched`` final
+     - GDS, SIGNOFF PASS (29, frozen among them); layout differs from ``route-r10``'s from the hold stage
+     - +14.0 (sign-off)
+     - 0 (sign-off)
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 25,050
+     - 3,670
+   * - ``route-r12``
+     - ``fb8dde8`` (make signoff from an empty build folder)
+     - ``crux_merge`` final
+     - GDS, SIGNOFF FAIL (28 passed; slack: one input path into a clock gate); layout differs from the hold stage
+     - -0.2 (sign-off)
+     - -0.2 (sign-off)
+     - +2.5 (sign-off)
+     - 0
+     - 0
+     - 42,612
+     - 6,000
+   * - ``route-r12``
+     - ``fb8dde8`` (make signoff from an empty build folder)
+     - ``crux_pmu`` final
+     - GDS, SIGNOFF FAIL (29 passed; levels reads the merge's FAIL)
+     - +21.2 (sign-off)
+     - 0 (sign-off)
+     - +0.7 (sign-off)
+     - 0
+     - 0
+     - 7,965 (own)
+     - 1,046
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
-``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst``, ``route-r10.rst`` and ``route-r11.rst``.
+``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst``, ``route-r10.rst``, ``route-r11.rst`` and ``route-r12.rst``.

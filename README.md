@@ -8,7 +8,7 @@ The routed top, base revision (run `route-r10`): the four counter partitions and
 
 ## Status
 
-**Release 1.0 is declared at commit `fb8dde8`.** Both revisions pass sign-off at every level in one outline: the release run `route-r11` (record `runs/route-r11.rst`), `make signoff SIGNOFF_RECORD=--record` in a clean clone of `fb8dde8`, ended with exit status 0, every level of both revisions SIGNOFF PASS and both revisions' own checks passing, and `signoff run --release` passed on all six level and revision pairs. That run reused the build folder of `route-r10` where the flow's content stamps of a stage's inputs were unchanged: the base revision's levels and the final counter partition are `route-r10`'s layouts (their ECO outputs came out byte for byte the same), and the final merge (from its ECO on) and the final top (from its floorplan on) were built again. A build of `fb8dde8` from an empty folder, run `route-r12`, is the check that the release rebuilds from nothing; until its record lands, its result is open. Figures for the base revision come from `route-r10` (flow of `83410dd`), those for the final revision from `route-r11` (`fb8dde8`), except where a row names another run; between the two commits the flow changed only in the ECO's setup limit and in the Makefile (a dependency and a comment).
+**Release 1.0 is declared at commit `fb8dde8`.** Both revisions pass sign-off at every level in one outline: the release run `route-r11` (record `runs/route-r11.rst`), `make signoff SIGNOFF_RECORD=--record` in a clean clone of `fb8dde8`, ended with exit status 0, every level of both revisions SIGNOFF PASS and both revisions' own checks passing, and `signoff run --release` passed on all six level and revision pairs. That run reused the build folder of `route-r10` where the flow's content stamps of a stage's inputs were unchanged: the base revision's levels and the final counter partition are `route-r10`'s layouts (their ECO outputs came out byte for byte the same), and the final merge (from its ECO on) and the final top (from its floorplan on) were built again. A build of `fb8dde8` from an empty folder, run `route-r12` (record `runs/route-r12.rst`), did not give those layouts again: the base revision came out byte for byte the same and passes, but the final counter partition's and merge's hold stages wrote different databases from the same input, and the final merge built from there misses setup by 0.2 ps at one input path, so its sign-off run and the final top's levels check fail. The release therefore rests on the layouts of `route-r11`, not on a rebuild, and the commit does not rebuild its final merge to a pass (open, below). Figures for the base revision come from `route-r10` (flow of `83410dd`), those for the final revision from `route-r11` (`fb8dde8`), except where a row names another run; between the two commits the flow changed only in the ECO's setup limit and in the Makefile (a dependency and a comment).
 
 | target | required | base revision | final revision | run |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ The routed top, base revision (run `route-r10`): the four counter partitions and
 | channels between partitions | at most 12 um | 11.664 um | the same | `flow/measure.py` |
 | scan chains | at most 300 flops | 172 (counter partition), 281 to 282 (merge), and 118 chains of 52 to 282 flops through the top's scan ports, 0 wrong bits | 185 to 186, 283 to 284, 118 of 52 to 284 | `make scan-shift`, `route-r10`; final shift simulation passed again in `route-r11` |
 | SLVT share | at most 35% of cells | 8.98%, 15.64%, 8.18% (10.86% of the design) | 10.02%, 10.65%, 9.15% (10.15% of the design) | `flow/measure.py` |
-| `make signoff` time, both revisions from an empty build | about 5 hours | about 5 h 25 min in `route-r10`, with phases held by hand (see its record); `route-r11`, incremental on that build, 1 h 56 min | the same target | `route-r10`, `route-r11`; `route-r12` open |
+| `make signoff` time, both revisions from an empty build | about 5 hours | 5 h 43 min (`route-r12`, unattended, 14:36 to 20:19); the incremental release run `route-r11` took 1 h 56 min | the same target | `route-r12`, `route-r11` |
 
 What is closed:
 - The specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (15, 15 and 16 bench runs at the counter partition, merge and top, 99% of lines and branches, mutants 28, 29 and 27 of 30).
@@ -45,11 +45,12 @@ What is closed:
 
 What is open:
 - The placed-cell count, 141,973 (base) and 151,063 (final) against about 117,000, stands in `signoff/pending` with its breakdown by class.
-- The release run reused `route-r10`'s build, so the time of `make signoff` from an empty build rests on `route-r10`, whose phases were held by hand (about 5 h 25 min, over the aim of about 5 hours). Run `route-r12`, a `make signoff` of `fb8dde8` from an empty build folder, was started to measure it and to show that the release rebuilds from nothing; its result is not in this commit.
+- A build of the release commit from an empty folder does not reproduce the release: in `route-r12` the final merge missed setup by 0.2 ps at SS (`src0_valid` into source 0's first entry's clock gate, one endpoint) and the final top failed levels on it; flat timing of that final revision passed (+5.5 ps, the crossing +15.3 ps). The cause is that the hold stage does not repeat exactly (below), and that the final merge's ECO leaves less margin (+4.4 ps in `route-r11`) than two builds differ by. Not attempted in this session: a deterministic hold stage, and an ECO that keeps repairing until it meets a margin.
+- `make signoff` from an empty folder took 5 h 43 min in `route-r12`, over the aim of about 5 hours; the final merge's detailed route (2 h 24 min, after the final counter partition's) is the long pole.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
-- Runs do not always repeat exactly: in `route-r10` the final counter partition's hold stage, from the same tree database and thread count as in `route-r9`, mirrored 10,113 cells in its legalisation where `route-r9`'s mirrored 10,112, and its layout differs from there on (both pass). The final merge's ECO read -54.6 ps where `route-r9`'s read -41.7 ps, on flows that differ only in the tree stage's leaf centring, which moved 6 leaf drivers.
+- Runs do not always repeat exactly: the hold stage (`flow/hold.tcl`), from the same tree database and thread count, writes different databases from run to run. Its `optimize_mirroring` reported 10,112, 10,113 and 10,112 mirrored cells in the final counter partition in `route-r9`, `route-r10` and `route-r12`; the final merge's database differed in `route-r12` with a log the same line for line. The cause was not traced further. The flow's content stamps take a stage's output as current whatever it came out as, so an incremental run does not show this. The final merge's ECO read -54.6 ps where `route-r9`'s read -41.7 ps, on flows that differ only in the tree stage's leaf centring, which moved 6 leaf drivers.
 - The flow's global-route estimate is kinder than the extracted route: the final merge read -8.2 ps after its global-route repair and -54.6 ps at the ECO in `route-r10`; the final top read -11.6 ps and +20.4 ps the other way in `route-r11`. The merge's gap was not traced to its cause; the ECO on the extracted route repairs it.
 - The flow's 15 ps budget margin rests on one measured spread of the budgets' reference register (12.4 ps, final merge, `route-r8`). It makes the flow's repairs stronger on port paths in every level: the final counter partition read +4.0 ps after placement (+20.9 ps in `route-r8`), and both merges -5 to -6 ps after the hold stage.
 - OpenROAD's `write_timing_model` leaves the constraints' derates out of the models' setup and hold arcs. `flow/views.tcl` moves each input's arcs by the derates' cost.
