@@ -40,12 +40,12 @@ What is closed:
 - The final merge's setup, hold and slew misses of `route-r10` (-54.6 ps, -4.7 ps, one pin at 325.4 ps): the ECO no longer stops short of a setup miss over 50 ps, and in `route-r11` it repaired the same routed database to +4.4 ps and +1.8 ps at sign-off (150 setup and 7 hold flavour swaps, 17 cells resized, 19 nets rerouted, the router's count 0).
 - Both revisions' own checks (`make own-checks`: the measures, scan shift, the four-state reset simulation, `LOST` saturation, flat timing and idle power): base in `route-r10`, final in `route-r11`. `make compare` passes at every level (`route-r11`), and `make handoff` builds 12 files at every level of both revisions.
 - The base merge's clock slew of `route-r9` (73.9 ps), closed by the tree stage's leaf centring: 54.9 ps at TT, 0 of 6,199 pins over 60 (`route-r10`).
-- Detailed routes end clean: every route of `route-r10` and `route-r11`, main and ECO, ended at 0 violations by the router's own count, and a route that does not gets its reported nets rerouted (at most twice) and then stops the stage (`flow/route_check.tcl`).
+- Detailed routes end clean: every route of `route-r10`, `route-r11` and `route-r12`, main and ECO, ended at 0 violations by the router's own count, and a route that does not gets its reported nets rerouted (at most twice) and then stops the stage (`flow/route_check.tcl`).
 - `make signoff` runs to its end on its own: in `route-r11` it ended with exit status 0, its second phase no longer runs the own checks again (their target now hangs on the levels' GDS files), and it orders its routes so that at most three run at once.
 
 What is open:
 - The placed-cell count, 141,973 (base) and 151,063 (final) against about 117,000, stands in `signoff/pending` with its breakdown by class.
-- A build of the release commit from an empty folder does not reproduce the release: in `route-r12` the final merge missed setup by 0.2 ps at SS (`src0_valid` into source 0's first entry's clock gate, one endpoint) and the final top failed levels on it; flat timing of that final revision passed (+5.5 ps, the crossing +15.3 ps). The cause is that the hold stage does not repeat exactly (below), and that the final merge's ECO leaves less margin (+4.4 ps in `route-r11`) than two builds differ by. Not attempted in this session: a deterministic hold stage, and an ECO that keeps repairing until it meets a margin.
+- A build of the release commit from an empty folder does not reproduce the release: in `route-r12` the final merge missed setup by 0.2 ps at SS (`src0_valid` into source 0's first entry's clock gate, one endpoint) and the final top failed levels on it; flat timing of that final revision passed (+5.5 ps, the crossing +15.3 ps). The cause is that the hold stage does not repeat exactly (below), and that the final merge's ECO leaves less margin (+4.4 ps in `route-r11`) than two builds differ by. Not yet attempted: a deterministic hold stage, and an ECO that keeps repairing until it meets a margin.
 - `make signoff` from an empty folder took 5 h 43 min in `route-r12`, over the aim of about 5 hours; the final merge's detailed route (2 h 24 min, after the final counter partition's) is the long pole.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
