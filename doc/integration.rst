@@ -431,8 +431,8 @@ the top, the base's on the layouts of ``route-r10`` and the final merge and top 
 Flat timing across the levels passes in both: base setup +4.6 ps and hold +2.0 ps at FF (``route-r10``), final
 setup +7.3 ps and hold +1.8 ps at FF (``route-r11``; crossings +9.0 ps and +22.5 ps). Every detailed route of
 both runs ended at no violation by the router's own count.
-A build of the same commit from an empty folder (run ``route-r12``) gave the base revision's databases again,
-digest for digest, but not the final's: its final merge missed setup by 0.2 ps on one input path and failed
+A build of the same commit from an empty folder (run ``route-r12``) gave the base revision's routed databases
+again, digest for digest, but not the final's: its final merge missed setup by 0.2 ps on one input path and failed
 sign-off. The views to integrate are those of ``route-r11``'s layouts.
 Sign-off times the top with the partitions' timing views as given and does not compare a view with
 its layout, so the flat timing of ``make flat`` is the check that covers that.

@@ -10,13 +10,13 @@ detailed routing and the ECO, nothing else running beside it but a CI run of 15 
 Result
 ------
 
-The base revision came out byte for byte as in ``route-r10`` (and so as in the release): every database of all
-three levels through ``14_final.odb`` has the same digest, and each level passes again. The final revision did
+The base revision's routed layouts came out as in ``route-r10`` (and so as in the release): at all three levels
+the databases from global route through ``14_final.odb`` have the same digests, and each level passes again. The final revision did
 not: its counter partition's and merge's hold stages wrote databases that differ from ``route-r10``'s, from the
 same tree databases and thread count, and from there the layouts differ. The final counter partition passes; the
 final merge misses setup by 0.2 ps at one endpoint, so it fails sign-off, and the final top passes every check but levels, which reads the merge's FAIL. Flat timing
 across the final revision's levels passes (+5.5 ps setup, +2.1 ps hold at FF): the merge's miss lies on an input
-against its port budget, and in the assembled design that crossing has 15.3 ps to spare.
+against its port budget, and in the assembled design every crossing has at least 15.3 ps to spare.
 
 The release commit therefore does not rebuild its final merge to a pass from nothing. The release's signed-off
 layouts are those of ``route-r11``; the runs do not repeat exactly, and the final merge's margin after its ECO
@@ -28,9 +28,13 @@ Where the builds part
 Digests of each stage's database against ``route-r10``'s build (whose databases up to the ECO are those of the
 release run):
 
-- Base counter partition, base merge, base top: the same at every stage, ``13_eco.odb`` and ``14_final.odb``
-  included. The base merge's hold log reports 17,477 instances mirrored (``route-r10``: 17,476), yet its global
-  route database is the same.
+- Base counter partition and base top: every database the same, ``13_eco.odb`` and ``14_final.odb`` included.
+- Base merge: ``7_place_detail.odb``, ``8_repair.odb`` and ``10_hold.odb`` differ, while ``9_cts.odb`` and every
+  database from ``11_route_global.odb`` on are the same. Its hold log reports 17,477 instances mirrored
+  (``route-r10``: 17,476). What the differing databases differ in was not read.
+- The GDS and SPEF files of all three base levels differ from ``route-r10``'s. The SPEF files differ in their
+  ``*DATE`` line (read for the counter partition); the GDS files differ in 1,026 to 1,344 bytes each, which were
+  not read, so that they differ only in their write dates is not shown.
 - Final counter partition: the same through ``9_cts.odb``. Its hold stage mirrored 10,112 instances
   (``route-r10``: 10,113; ``route-r9``: 10,112), and the databases differ from there on.
 - Final merge: the same through ``9_cts.odb``. Its hold stage's log is the same line for line, but its database
@@ -73,7 +77,7 @@ Whole runs (``signoff run signoff/LEVEL.toml -D variant=REV -j 8 --record``, by 
 Tops
 ----
 
-The base top's databases are ``route-r10``'s, digest for digest. The final top, on this run's final views::
+The base top's databases are ``route-r10``'s, digest for digest (its GDS and SPEF files are not, as above). The final top, on this run's final views::
 
     level            repair   cts     hold            route_global (before, after repair)   eco (read, end)
     crux_pmu final   +81.4    +6.9    -1.7 / +8.9     -55.8 / +8.7, -18.4 / +6.4             +12.8 / +2.1
@@ -92,7 +96,7 @@ Own checks
 Flat timing passes in both revisions. Base: setup +4.6 ps, hold +2.0 ps at FF, core_clk 555.1 ps and 74.5 ps,
 axi_clk 567.5 ps and 19.6 ps (as ``route-r10``). Final: setup +5.5 ps inside the merge (crossings +15.3 ps), hold
 +2.1 ps at FF (crossings +18.3 ps), core_clk 554.2 ps and 63.3 ps, axi_clk 565.8 ps and 20.1 ps. Scan shift
-(22, 22 and 118 chains in each revision) and the four-state reset simulation pass in both.Idle power 10.46% (base, 4.795 of 45.831 mW) and
+(22, 22 and 118 chains in each revision) and the four-state reset simulation pass in both. Idle power 10.46% (base, 4.795 of 45.831 mW) and
 10.30% (final, 4.888 of 47.458 mW). Both revisions' own-check verdicts are PASS.
 
 ``make compare`` passed at all three levels, and ``make handoff`` built 12 files at every level of both
@@ -108,7 +112,7 @@ merge's and top's FAIL verdicts), 5 h 43 min from an empty folder, over the aim 
     15:31  base counter partition to GDS; 15:35 the final counter partition
     17:00  base merge to GDS (detailed route 1 h 43 min)
     18:49  final merge to GDS (detailed route 2 h 24 min, ECO 20 min); both tops laid out from here
-    19:29  both tops to GDS; their whole runs, then the own checks, to 20:12
+    19:29  both tops to GDS; their whole runs to 20:08 and 20:10, the own checks beside them to 20:15 and 20:18
     20:19  make compare and the hand-off views done
 
 The final merge's detailed route is the long pole: it starts only after the final counter partition's, by the

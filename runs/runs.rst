@@ -573,7 +573,7 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
    * - ``route-r12``
      - ``fb8dde8`` (make signoff from an empty build folder)
      - ``crux_sched`` base
-     - GDS (every database as ``route-r10``'s), SIGNOFF PASS (28 checks)
+     - GDS (routed databases as ``route-r10``'s), SIGNOFF PASS (28 checks)
      - +30.3 (sign-off)
      - 0 (sign-off)
      - +2.1 (sign-off)
@@ -584,7 +584,7 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
    * - ``route-r12``
      - ``fb8dde8`` (make signoff from an empty build folder)
      - ``crux_merge`` base
-     - GDS (every database as ``route-r10``'s), SIGNOFF PASS (28)
+     - GDS (routed databases as ``route-r10``'s), SIGNOFF PASS (28)
      - +3.0 (sign-off)
      - 0 (sign-off)
      - +2.0 (sign-off)
@@ -595,7 +595,7 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
    * - ``route-r12``
      - ``fb8dde8`` (make signoff from an empty build folder)
      - ``crux_pmu`` base
-     - GDS (every database as ``route-r10``'s), SIGNOFF PASS (29, levels and lock among them)
+     - GDS (routed databases as ``route-r10``'s), SIGNOFF PASS (29, levels and lock among them)
      - +11.1 (sign-off)
      - 0 (sign-off)
      - +2.2 (sign-off)

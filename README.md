@@ -8,7 +8,7 @@ The routed top, base revision (run `route-r10`): the four counter partitions and
 
 ## Status
 
-**Release 1.0 is declared at commit `fb8dde8`.** Both revisions pass sign-off at every level in one outline: the release run `route-r11` (record `runs/route-r11.rst`), `make signoff SIGNOFF_RECORD=--record` in a clean clone of `fb8dde8`, ended with exit status 0, every level of both revisions SIGNOFF PASS and both revisions' own checks passing, and `signoff run --release` passed on all six level and revision pairs. That run reused the build folder of `route-r10` where the flow's content stamps of a stage's inputs were unchanged: the base revision's levels and the final counter partition are `route-r10`'s layouts (their ECO outputs came out byte for byte the same), and the final merge (from its ECO on) and the final top (from its floorplan on) were built again. A build of `fb8dde8` from an empty folder, run `route-r12` (record `runs/route-r12.rst`), did not give those layouts again: the base revision came out byte for byte the same and passes, but the final counter partition's and merge's hold stages wrote different databases from the same input, and the final merge built from there misses setup by 0.2 ps at one input path, so its sign-off run and the final top's levels check fail. The release therefore rests on the layouts of `route-r11`, not on a rebuild, and the commit does not rebuild its final merge to a pass (open, below). Figures for the base revision come from `route-r10` (flow of `83410dd`), those for the final revision from `route-r11` (`fb8dde8`), except where a row names another run; between the two commits the flow changed only in the ECO's setup limit and in the Makefile (a dependency and a comment).
+**Release 1.0 is declared at commit `fb8dde8`.** Both revisions pass sign-off at every level in one outline: the release run `route-r11` (record `runs/route-r11.rst`), `make signoff SIGNOFF_RECORD=--record` in a clean clone of `fb8dde8`, ended with exit status 0, every level of both revisions SIGNOFF PASS and both revisions' own checks passing, and `signoff run --release` passed on all six level and revision pairs. That run reused the build folder of `route-r10` where the flow's content stamps of a stage's inputs were unchanged: the base revision's levels and the final counter partition are `route-r10`'s layouts (their ECO outputs came out byte for byte the same), and the final merge (from its ECO on) and the final top (from its floorplan on) were built again. A build of `fb8dde8` from an empty folder, run `route-r12` (record `runs/route-r12.rst`), did not give those layouts again: the base revision's routed databases came out the same, digest for digest, and pass, but the final counter partition's and merge's hold stages wrote different databases from the same input, and the final merge built from there misses setup by 0.2 ps at one input path, so its sign-off run and the final top's levels check fail. The release therefore rests on the layouts of `route-r11`, not on a rebuild, and the commit does not rebuild its final merge to a pass (open, below). Figures for the base revision come from `route-r10` (flow of `83410dd`), those for the final revision from `route-r11` (`fb8dde8`), except where a row names another run; between the two commits the flow changed only in the ECO's setup limit and in the Makefile (a dependency and a comment).
 
 | target | required | base revision | final revision | run |
 |---|---|---|---|---|
@@ -45,7 +45,7 @@ What is closed:
 
 What is open:
 - The placed-cell count, 141,973 (base) and 151,063 (final) against about 117,000, stands in `signoff/pending` with its breakdown by class.
-- A build of the release commit from an empty folder does not reproduce the release: in `route-r12` the final merge missed setup by 0.2 ps at SS (`src0_valid` into source 0's first entry's clock gate, one endpoint) and the final top failed levels on it; flat timing of that final revision passed (+5.5 ps, the crossing +15.3 ps). The cause is that the hold stage does not repeat exactly (below), and that the final merge's ECO leaves less margin (+4.4 ps in `route-r11`) than two builds differ by. Not yet attempted: a deterministic hold stage, and an ECO that keeps repairing until it meets a margin.
+- A build of the release commit from an empty folder does not reproduce the release: in `route-r12` the final merge missed setup by 0.2 ps at SS (`src0_valid` into source 0's first entry's clock gate, one endpoint) and the final top failed levels on it; flat timing of that final revision passed (+5.5 ps; every crossing at least +15.3 ps). The cause is that the hold stage does not repeat exactly (below), and that the final merge's ECO leaves less margin (+4.4 ps in `route-r11`) than two builds differ by. Not yet attempted: a deterministic hold stage, and an ECO that keeps repairing until it meets a margin.
 - `make signoff` from an empty folder took 5 h 43 min in `route-r12`, over the aim of about 5 hours; the final merge's detailed route (2 h 24 min, after the final counter partition's) is the long pole.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
