@@ -42,7 +42,7 @@ An AXI reset (``axi_rst_n`` low) alone does the following.
 
 * ``axi_bvalid`` and ``axi_rvalid`` go low at the first ``axi_clk`` edge that samples the reset, and the ready outputs stay low during the reset and for at most 8 ``axi_clk`` cycles after it.
 * A transfer in progress is dropped without a response. A write whose address and data were both accepted may or may not take effect.
-* The core domain keeps counting, sampling and streaming, and its registers keep their values.
+* The core domain keeps counting, sampling and streaming, and its registers keep their values, the staging and high-half registers among them.
 
 After either reset ends, a transfer offered in the first ``axi_clk`` cycle is accepted once the ready output rises and completes normally.
 
@@ -133,7 +133,7 @@ The slave has a 16-bit byte address and 32-bit data, on ``axi_clk``. Its signals
 Register map
 ------------
 
-The map has a global window and one window for each source.
+The map has a global window and one window for each source. Bits outside the listed fields read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ Offsets for n at or above N are reserved.
 
 Counts, intervals and the timestamp are 48 bits wide and take two accesses.
 
-* A write to ``COUNT_LO``, ``INTERVAL_LO`` or ``TIME_LO`` only stores the low half in the window's staging register. The following write to ``COUNT_HI``, ``INTERVAL_HI`` or ``TIME_HI`` loads all 48 bits at once, from its own ``wdata[15:0]`` and the staging register. Each window has one staging register, shared by its counters.
+* A write to ``COUNT_LO``, ``INTERVAL_LO`` or ``TIME_LO`` only stores the low half in the window's staging register. The following write to ``COUNT_HI``, ``INTERVAL_HI`` or ``TIME_HI`` loads all 48 bits at once, from its own ``wdata[15:0]`` and the staging register. Each window has one staging register, shared by its counters. The staging register keeps its value until the next low-half write to its window. A core reset leaves it undefined, so software writes the low half again before a high half.
 * A read of ``COUNT_LO`` or ``TIME_LO`` returns the low half and copies the high half into the window's high-half register at the same instant. A read of ``COUNT_HI`` or ``TIME_HI`` returns that register, so the two reads give one consistent 48-bit value. ``INTERVAL_LO`` and ``INTERVAL_HI`` read their stored halves directly.
 * Software writes the low half first and reads the low half first. The high-half register is shared by the window's counters, so an interleaved access to another counter of the same window changes it.
 
@@ -283,7 +283,7 @@ A write to a counter's ``COUNT_HI`` in a cycle in which the counter would count 
 Samples
 -------
 
-Each overflow of a scheduler counter blames one warp. The counter keeps the warp that its last overflow blamed (warp 15 after reset). At an overflow it blames the first matching warp of that cycle at or after the next warp upward, wrapping from 15 to 0. All 16 warps stalled for one reason are therefore blamed in turn, one per overflow. Shared-unit counters blame warp 0.
+An overflow of a scheduler counter blames one warp. An overflow that is lost because the counter's sample is still pending blames no warp. The counter keeps the warp that it blamed last (warp 15 after reset). At an overflow it blames the first matching warp of that cycle at or after the next warp upward, wrapping from 15 to 0. All 16 warps stalled for one reason are therefore blamed in turn, one per overflow. Shared-unit counters blame warp 0.
 
 Each source picks one pending counter per cycle, in round-robin order: the first pending counter after the one picked last, wrapping from N-1 to 0 (counter 0 first after reset). A counter that overflows while its sample is still pending loses the new sample. A counter can overflow and be picked in consecutive cycles without loss.
 
@@ -291,7 +291,8 @@ The pick reads the blamed warp's entry in the PC shadow and the time. Without co
 
 * The sample's timestamp is the timestamp of the cycle in which the event was at the ports, plus the delay of the pick.
 * Its stall reason and slot are the blamed warp's ``warp_stall`` and ``warp_ctx`` as they stood at the ports 2 cycles after the event, plus the delay of the pick. The capture latency without contention is therefore 2 cycles.
-* Its PC is the ``issue_pc`` of the blamed warp's last issue up to that same cycle, if the warp's PC is valid, and zero otherwise. A warp's PC becomes valid when it issues. It becomes invalid when profiling is enabled (``CTRL.ENABLE`` rising), when its ``warp_active`` bit falls, and, in the final revision, when its slot changes. An issue within 2 cycles after the first port cycle counted under a new enable may or may not survive that invalidation.
+* Its PC is the ``issue_pc`` of the blamed warp's last issue up to that same cycle, if the warp's PC is valid, and zero otherwise. A warp's PC becomes valid when it issues. It becomes invalid when profiling is enabled (``CTRL.ENABLE`` rising), when its ``warp_active`` bit falls, and, in the final revision, when its slot changes. An issue in the cycle of its warp's slot change leaves the PC valid. An issue within 2 cycles after the first port cycle counted under a new enable may or may not survive that invalidation.
+* Its event field and, in the final revision, the slot check take ``SELECT`` as it stands at the pick, so a sample pending across a ``SELECT`` write may carry the new value.
 
 A picked sample is discarded and counted as lost when the source's sample buffer holds 128 records. In the final revision it is also discarded and counted as lost when the blamed warp's slot, as read at the pick, is not in the counter's ``SLOT_MASK``. Every lost sample adds one to the source's ``LOST`` register and sets the counter's lost flag. The counter's next record carries the flag, which is then cleared.
 
@@ -332,7 +333,7 @@ Record format
      - a sample of this counter was lost since its last record
    * - 12:7
      - event
-     - the counter's ``SELECT.EVENT``
+     - the counter's ``SELECT.EVENT`` at the pick
    * - 6:0
      - reserved
      - zero
@@ -347,7 +348,7 @@ Every sample is either recorded once or counted as lost. None is repeated.
 Timestamp
 ---------
 
-The timestamp counts core cycles from the end of the core reset. A read of ``TIME_LO`` returns the timestamp of a cycle within the read. A write to ``TIME_HI`` loads the 48-bit value so that a port cycle shortly after the write has that timestamp, and the following cycles count up from it. The write is ignored unless ``STATUS.DRAINED`` is set.
+The timestamp counts core cycles from the end of the core reset. The port cycle registered at the second ``clk`` edge after the first edge that samples ``rst_n`` high has timestamp 0. A read of ``TIME_LO`` returns the timestamp of a cycle within the read. A write to ``TIME_HI`` gives its 48-bit value to a port cycle between the write's last address or data handshake and its response, and the following cycles count up from it. The write is ignored unless ``STATUS.DRAINED`` is set.
 
 Profiling enable and drain
 --------------------------
