@@ -720,8 +720,10 @@ mean latency meets the core registers', with its 714 ps budget measured from the
 The tree builder balances the branches behind clock gates only by their depth, so a large gated branch (the
 merge's leave data and staging FIFO, 119 and 283 flops) reached its flops about 40 ps before the rest, and a small
 one behind a chain of padding buffers about 50 ps after. After the tree is built the flow therefore measures each
-gated branch's mean latency and puts a buffer at the gate's output of every branch more than 15 ps early, up to
-four rounds. Late branches are left to timing repair, with one exception. In the merge the leave register and its
+gated branch's mean latency and gives every branch more than 15 ps early a buffer ahead of its gate, on the
+gate's clock pin alone, one a round for up to four rounds. The registers see the same delay as from a buffer at
+the gate's output, but the gate's enable check, which is timed at the gate's clock pin, gets the later clock as
+well. Late branches are left to timing repair, with one exception. In the merge the leave register and its
 valid flag take the five-way compare, and their outputs to the staging FIFO keep over 400 ps, so their gates are
 clocked up to 30 ps after the mean on purpose. That is as far as the 30 ps that sign-off allows a register on a
 port path from the mean, since a scan chain can end on one of them.
