@@ -44,12 +44,12 @@ First review
      - A synchronous reset that clears an enable also closes the gate behind it, so the registers behind it keep random values and a stale pending flag makes a false sample.
      - high
      - Every gate's enable includes the local reset, and the minimum reset length counts the gate stage.
-     - ``resets``; the four-state reset simulation; gate-level runs from random starts
+     - ``core_reset``, ``axi_reset``; the four-state reset simulation; gate-level runs from random starts
    * - R7
      - Ungated configuration registers cost 12 to 16% of full-load power, over the idle limit, and configuration behind the counters' gates loses writes made while profiling is off.
      - medium
      - Configuration registers have their own gates, opened by their register-bus write strobes.
-     - ``registers`` (writes and read-back while off); ``idle`` for the idle-power figure
+     - ``regs`` (writes and read-back while off); ``idle`` for the idle-power figure
    * - R8
      - Chain counts fixed for the base at 16 counters overflow 300 flops in the final revision at 24 counters.
      - medium
