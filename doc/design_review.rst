@@ -49,7 +49,7 @@ First review
      - Ungated configuration registers cost 12 to 16% of full-load power, over the idle limit, and configuration behind the counters' gates loses writes made while profiling is off.
      - medium
      - Configuration registers have their own gates, opened by their register-bus write strobes.
-     - ``regs`` (writes and read-back while off); ``idle`` for the idle-power figure
+     - ``regs`` (writes and read-back while off); ``idle_power``, run by the idle-power measurement, for its figure
    * - R8
      - Chain counts fixed for the base at 16 counters overflow 300 flops in the final revision at 24 counters.
      - medium
