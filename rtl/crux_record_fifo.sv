@@ -1,6 +1,7 @@
 // Record FIFO of 128 entries of 128 bits in two register-file macros, with a register output.
-// The read side prefetches into a two-entry queue whose head drives the output, and the
-// macros' read data, which holds between reads, serves as a third stage in front of it.
+// The read side prefetches into a two-entry queue whose head drives the output. A record read
+// from the macros is valid on their read port for the cycle after the read only, so one that
+// cannot enter the queue then is caught in a spare register, a third stage in front of it.
 // A read is issued only when that stage is sure to be free, so out_ready steers the queue
 // alone and never reaches the macros. Only entries written at an earlier edge are read.
 module crux_record_fifo (
@@ -25,6 +26,9 @@ module crux_record_fifo (
   logic [7:0]   stored;
   logic         read;
   logic [127:0] read_data;
+  logic         fresh;
+  logic [127:0] spare_data;
+  logic [127:0] held_data;
   logic         held;
   logic         move;
   logic         pop;
@@ -85,11 +89,23 @@ module crux_record_fifo (
 
   always_ff @(posedge fifo_clk) begin
     if (!rst_n) begin
+      fresh <= 1'b0;
       held <= 1'b0;
       queued <= '0;
     end else begin
+      fresh <= read;
       held <= read | (held & ~move);
       queued <= queued_after_pop + 2'(move);
+    end
+  end
+
+  // Spare stage
+  // The macros' read port is not held between reads, so a record that waits takes a register.
+  assign held_data = fresh ? read_data : spare_data;
+
+  always_ff @(posedge fifo_clk) begin
+    if (fresh && !move) begin
+      spare_data <= read_data;
     end
   end
 
@@ -97,13 +113,13 @@ module crux_record_fifo (
     if (pop && queued == 2'd2) begin
       out_data <= queue_tail;
     end else if (move && queued_after_pop == 2'd0) begin
-      out_data <= read_data;
+      out_data <= held_data;
     end
   end
 
   always_ff @(posedge fifo_clk) begin
     if (move && queued_after_pop == 2'd1) begin
-      queue_tail <= read_data;
+      queue_tail <= held_data;
     end
   end
 
