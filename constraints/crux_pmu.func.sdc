@@ -9,6 +9,16 @@ create_clock -name axi_clk -period 1777.778 [get_ports axi_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Skew window between the clock pins
+# The cluster divides axi_clk from clk and brings it in on a branch of its own, so either pin may see its edge up
+# to 25 ps before the other at any corner. The window is added to the uncertainty of every path between the two
+# clocks in both directions. An inter-clock value replaces the clock's own, so it carries the 27 and 8 ps as well.
+set pin_skew 25
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -from $launch -to $capture -setup [expr {27 + $pin_skew}]
+  set_clock_uncertainty -from $launch -to $capture -hold [expr {8 + $pin_skew}]
+}
+
 # Scan shift off
 # scan_en is held low in this mode, and the shift mode times the scan paths and the enable's tree.
 set_case_analysis 0 [get_ports scan_en]

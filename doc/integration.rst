@@ -222,9 +222,12 @@ Clocks
 
 ``axi_clk`` is ``clk`` divided by two in the cluster, with its rising edges on alternate rising edges of
 ``clk``. The two clocks are synchronous and every path between them is timed, with no false path or clock group.
-The cluster must therefore deliver both with matched insertion, and the skew between the two clock ports counts
-against the paths that cross between the domains. The block is timed with both clocks at their ports on a common zero, so any skew that the cluster leaves
-between ``clk`` and ``axi_clk`` comes out of the crossing paths' margins, which were not budgeted for it.
+The cluster must deliver both with matched insertion: at every corner, an edge of ``axi_clk`` must reach its
+port within 25 ps of the ``clk`` edge that it is divided from, before or after it. The block is timed with both
+clocks at their ports on a common zero and this window added to the uncertainty of every path between the two
+clocks (52 ps for setup and 33 ps for hold, in both directions, in the functional constraints), so the crossing
+paths inside the block are closed against it. These paths stay inside the block and do not appear in its timing
+views, so no check at the cluster level can show a miss: the window is a requirement on the cluster's clock tree.
 
 The block's clock trees are built for an insertion delay of at most 595 ps for ``core_clk`` and 714 ps for
 ``axi_clk``, from the port to the registers at SS with the 5% derate, and a skew of at most 100 ps. The flat timing
