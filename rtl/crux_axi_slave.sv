@@ -77,6 +77,8 @@ module crux_axi_slave (
 
   // Transfer sequencing
   logic write_waiting;
+  logic read_overtaken;
+  logic write_first;
   logic idle;
   logic waiting;
   logic strobe_error;
@@ -89,20 +91,25 @@ module crux_axi_slave (
   assign write_waiting = write_address_held && write_data_held;
   assign idle = !request && !response && !bvalid && !rvalid;
   assign waiting = write_waiting || read_address_held;
-  assign strobe_error = write_waiting && !write_strobe_full;
+
+  // A held write goes first, but it passes a held read at most once. The write channel reopens in
+  // the cycle a write is answered, so back-to-back writes would otherwise keep a read waiting.
+  assign write_first = write_waiting && !read_overtaken;
+  assign strobe_error = write_first && !write_strobe_full;
 
   // While the core is in reset a held transfer is answered here, a read with zero.
   assign local_answer = idle && waiting && (strobe_error || !core_running);
   assign launch = idle && waiting && !local_answer;
   assign finish = request && (response || !core_running);
   assign answer = local_answer || finish;
-  assign answer_write = finish ? request_write : write_waiting;
+  assign answer_write = finish ? request_write : write_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
+      read_overtaken <= 1'b0;
       request <= 1'b0;
       bvalid <= 1'b0;
       rvalid <= 1'b0;
@@ -132,6 +139,15 @@ module crux_axi_slave (
       if (answer && !answer_write) begin
         read_address_held <= 1'b0;
         rvalid <= 1'b1;
+      end
+
+      // A read taken in the same cycle as a write's answer counts as waiting, because the next
+      // write can be taken one cycle later and would otherwise pass it.
+      if (answer && answer_write && (read_address_held || (arvalid && arready))) begin
+        read_overtaken <= 1'b1;
+      end
+      if (answer && !answer_write) begin
+        read_overtaken <= 1'b0;
       end
 
       if (bvalid && bready) begin
@@ -200,7 +216,7 @@ module crux_axi_slave (
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      request_write <= write_waiting;
+      request_write <= write_first;
     end
   end
 
