@@ -135,6 +135,7 @@ module crux_merge (
   // Input queues and watermarks
   for (genvar p = 0; p < SOURCES; p++) begin : g_source
     crux_merge_input #(
+      .DEPTH (p == crux_pkg::SHARED_SOURCE ? crux_pkg::SHARED_QUEUE_DEPTH : crux_pkg::MERGE_QUEUE_DEPTH),
       .STORED(p == crux_pkg::SHARED_SOURCE ? SHARED_STORED : SCHED_STORED)
     ) u_input (
       .clk          (clk),

@@ -918,9 +918,9 @@ module crux_pmu_tb;
   endfunction
 
   // The sample buffer of a scheduler source holds 128 records. The
-  // shared-unit source has only its 4-entry merge queue.
+  // shared-unit source has only its merge queue.
   function automatic int buffer_depth(int source);
-    return (source < 4) ? 128 : MERGE_QUEUE_DEPTH;
+    return (source < 4) ? 128 : SHARED_QUEUE_DEPTH;
   endfunction
 
   // A sample missing from the trace port was discarded at its pick, which
@@ -2979,7 +2979,7 @@ module crux_pmu_tb;
 
   // Three bursts of every scheduler counter, more than the staging FIFO, its output stage and
   // the leave register hold. The merge then pops nothing, and the shared-unit queue keeps the
-  // first 4 samples that reach it.
+  // first samples that reach it, as many as it holds.
   task automatic block_trace();
     ready_mode = READY_LOW;
     repeat (3) begin
