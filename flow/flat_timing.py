@@ -11,6 +11,9 @@ import sys
 SESSIONS = [("func", "SS"), ("shift", "SS"), ("func", "FF"), ("shift", "FF")]
 INSERTION_LIMIT_PS = {"core_clk": 595.0, "axi_clk": 714.0}
 SKEW_LIMIT_PS = 100.0
+# The skew window between the clk and axi_clk pins, on top of the uncertainty that every path carries
+PIN_SKEW_PS = 25.0
+UNCERTAINTY_PS = {"setup": 27.0, "hold": 8.0}
 SPLIT_BUDGET_PS = {"trunk_ps": 200, "entry_skew_ps": 20, "tree_ps": 395, "partition_spread_ps": 60, "top_offset_ps": 20}
 
 NUMBER = r"(-?\d+\.\d|none)"
@@ -23,6 +26,7 @@ SESSION_LINES = {
     "path": rf"(setup|hold) path {COUNT} slack_ps {NUMBER} from {NAME} to {NAME} (inside|crossing) {NAME}",
     "paths": rf"(setup|hold) paths inside {COUNT} violating {COUNT} worst_ps {NUMBER} "
              rf"crossing {COUNT} violating {COUNT} worst_ps {NUMBER}",
+    "domains": rf"domains {NAME} {NAME} (setup|hold) (?:none|uncertainty_ps {NUMBER} slack_ps {NUMBER})",
 }
 CLOCK_LINES = {
     "unclocked": rf"unclocked_sinks {COUNT}",
@@ -71,7 +75,8 @@ def run_session(options, mode, corner):
 
 
 def parse(mode, corner, lines, failures):
-    figures = {"slack": {}, "clock": {}, "split": {}, "unclocked": None, "unannotated": None, "constrained": None}
+    figures = {"slack": {}, "clock": {}, "split": {}, "domains": {}, "unclocked": None, "unannotated": None,
+               "constrained": None}
     tag = f"{mode} {corner}"
     for line in lines:
         if line.startswith(("Warning", "Error")) and not ALLOWED_WARNING.match(line):
@@ -110,6 +115,8 @@ def parse(mode, corner, lines, failures):
             figures["clock"][values[0]] = (values[1], values[2])
         elif kind == "empty":
             figures["clock"][values[0]] = ("none", "none")
+        elif kind == "domains":
+            figures["domains"][values[:3]] = values[3:]
         elif kind == "split":
             figures["split"][values[0]] = dict(zip(SPLIT_BUDGET_PS, values[1:]))
     return figures
@@ -140,6 +147,18 @@ def judge(mode, corner, figures, failures):
             failures.append(f"{tag}: no {check} slack")
         elif not at_least(figures["slack"][check], 0):
             failures.append(f"{tag}: {check} WNS {figures['slack'][check]} ps")
+    if mode == "func":
+        for launch, capture in (("core_clk", "axi_clk"), ("axi_clk", "core_clk")):
+            for check in checks:
+                uncertainty, slack = figures["domains"].get((launch, capture, check), (None, None))
+                where = f"{tag}: {check} from {launch} to {capture}"
+                limit = UNCERTAINTY_PS[check] + PIN_SKEW_PS
+                if uncertainty is None:
+                    failures.append(f"{where}: no path timed")
+                elif float(uncertainty) < limit:
+                    failures.append(f"{where}: uncertainty {uncertainty} ps, less than {limit:.0f} ps with the pins' window")
+                elif float(slack) < 0:
+                    failures.append(f"{where}: slack {slack} ps")
     if (mode, corner) != ("func", "SS"):
         return
     if figures["unclocked"] is None or figures["unclocked"]:

@@ -183,6 +183,29 @@ foreach {check side} $checks {
     > $reports/$mode.$corner.$check.rpt
 }
 
+# Paths between the clock domains
+# The functional constraints widen the uncertainty of every path between core_clk and axi_clk by the pins' skew
+# window. Each direction's worst path gives the uncertainty that it was timed with, as its report prints it.
+if {$mode eq "func"} {
+  foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+    foreach {check side} $checks {
+      sta::redirect_string_begin
+      report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side -format full
+      set text [sta::redirect_string_end]
+      if {![string match "*Startpoint*" $text]} {
+        result $mode $corner domains $launch $capture $check none
+        continue
+      }
+      if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+(?:inter-clock|clock) uncertainty} $text -> uncertainty]
+          || ![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
+        error "unparsed path report from $launch to $capture:\n$text"
+      }
+      result $mode $corner domains $launch $capture $check \
+        uncertainty_ps [ps [sta::time_ui_sta [expr {abs($uncertainty)}]]] slack_ps [ps [sta::time_ui_sta $slack]]
+    }
+  }
+}
+
 # Clock arrival at the sinks
 # Insertion is the late arrival at the slow corner with its derate. Skew is the largest spread of that arrival
 # over every sink of a clock, whether or not the sinks share a path, so it bounds the skew of any timed pair.
