@@ -370,7 +370,7 @@ Partition pins
 Memories
 --------
 
-All ten SRAMs are ``fakeregfile_128x64``, 128 words of 64 bits with one read and one write port, 8.36 x 33.6 um, pins on the left edge on M4. They stand behind ``crux_sram_128x64``. The kit's behavioural model has other ports than its LEF and Liberty, so the project has its own model, written from those two views. The Liberty view is typical only, so SRAM paths carry a 10% derate and figures that rest on it are estimates.
+All ten SRAMs are ``fakeregfile_128x64``, 128 words of 64 bits with one read and one write port, 8.36 x 33.6 um, pins on the left edge on M4. They stand behind ``crux_sram_128x64``. The kit's behavioural model has other ports than its LEF and Liberty, so the project has its own model, written from those two views. The Liberty view gives ``rdata_out`` an unconditional arc from ``rclk`` and the kit's model drives X at an edge without a read, so the project's model drives a fixed pattern (``64'hBAD0_BAD0_BAD0_BAD0``) at such an edge instead of holding the last word read. A design that relies on the read port between reads will then put that pattern into its records. The Liberty view is typical only, so SRAM paths carry a 10% derate and figures that rest on it are estimates.
 
 Physical budgets
 ----------------

@@ -13,10 +13,17 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
-  // Registered read, held between reads
+  // Registered read
+  // An rclk edge without a read drives a fixed pattern instead of holding the last word. The
+  // Liberty view promises nothing there and the kit's model drives X, which a two-state
+  // simulator cannot show.
+  localparam logic [63:0] UNHELD = 64'hBAD0_BAD0_BAD0_BAD0;
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= UNHELD;
     end
   end
 
