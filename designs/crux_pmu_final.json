@@ -50,7 +50,10 @@
       "+test=drain",
       "+test=idle",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=axi_order",
+      "+test=shared_enable",
+      "+test=fifo_hold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -342,6 +342,17 @@ module crux_pmu_tb;
   bit sequence_w_taken = 1'b0;
   longint sequence_offered_axi = 0;
 
+  // One read that a sequence offers together with its entry sequence_read_with (-1 for none)
+  int sequence_read_with = -1;
+  logic [15:0] sequence_read_address = '0;
+  bit sequence_read_offered = 1'b0;
+  longint sequence_read_accepted = -1;
+  longint sequence_read_accepted_axi = -1;
+  longint sequence_read_answered = -1;
+  logic [31:0] sequence_read_data = '0;
+  logic [1:0] sequence_read_response = '0;
+  bit sequence_read_late = 1'b0;
+
   // Cycle of the last STATUS read that returned DRAINED, until profiling is
   // enabled again or the core is reset
   longint drained_mark = -1;
@@ -381,7 +392,7 @@ module crux_pmu_tb;
     if (axi_bvalid && !(master_busy && b_left && !aw_left && !w_left) &&
         !(sequence_busy && sequence_done < sequence_next))
       fail({"bvalid without a write waiting for its response, ", axi_history()});
-    if (axi_rvalid && !(master_busy && r_left && !ar_left))
+    if (axi_rvalid && !(master_busy && r_left && !ar_left) && !sequence_read_waiting())
       fail({"rvalid without a read waiting for its response, ", axi_history()});
   endfunction
 
@@ -594,7 +605,24 @@ module crux_pmu_tb;
         sequence_done++;
       end
     end
-    if (hs_ar || hs_r) fail("read handshake during a write sequence");
+    if (hs_ar) begin
+      if (sequence_read_offered && sequence_read_accepted < 0) begin
+        axi_arvalid = 1'b0;
+        sequence_read_accepted = cycle;
+        sequence_read_accepted_axi = axi_cycle;
+      end else fail("read address taken during a write sequence without one offered");
+    end
+    if (hs_r) begin
+      if (sequence_read_waiting()) begin
+        sequence_read_answered = cycle;
+        sequence_read_data = sampled_rdata;
+        sequence_read_response = sampled_rresp;
+      end else fail("read response during a write sequence without a read waiting");
+    end
+  endfunction
+
+  function automatic bit sequence_read_waiting();
+    return sequence_busy && sequence_read_accepted >= 0 && sequence_read_answered < 0;
   endfunction
 
   function automatic void sequence_offer();
@@ -616,13 +644,31 @@ module crux_pmu_tb;
       sequence_w_taken = 1'b0;
       sequence_offered_axi = axi_cycle;
       if (sequence_address[sequence_next] == ADDR_CTRL && sequence_data[sequence_next][0]) drained_mark = -1;
+      if (sequence_next == sequence_read_with && !sequence_read_offered) begin
+        axi_arvalid = 1'b1;
+        axi_araddr = sequence_read_address;
+        axi_arprot = '0;
+        sequence_read_offered = 1'b1;
+      end
     end
     if (monitor_on && sequence_offering && axi_cycle - sequence_offered_axi > 64)
       fail("AXI write of a sequence not accepted within 64 axi_clk cycles");
     if (monitor_on && sequence_done < sequence_next && axi_cycle - sequence_accepted_axi[sequence_done] >= 16)
       fail($sformatf("no AXI response within 16 axi_clk cycles of the last handshake (address %04h)",
                      sequence_address[sequence_done]));
-    if (sequence_done == sequence_length) sequence_busy = 1'b0;
+    if (monitor_on && sequence_read_waiting() && !sequence_read_late && axi_cycle - sequence_read_accepted_axi >= 16) begin
+      sequence_read_late = 1'b1;
+      fail($sformatf("no AXI response within 16 axi_clk cycles of the last handshake (read %04h accepted at cycle %0d, %0d writes accepted since)",
+                     sequence_read_address, sequence_read_accepted, sequence_writes_after_read()));
+    end
+    if (sequence_done == sequence_length && (!sequence_read_offered || sequence_read_answered >= 0)) sequence_busy = 1'b0;
+  endfunction
+
+  function automatic int sequence_writes_after_read();
+    int total = 0;
+    for (int entry = 0; entry < sequence_next; entry++)
+      if (sequence_accepted[entry] > sequence_read_accepted) total++;
+    return total;
   endfunction
 
   //--------------------------------------------------------------------
@@ -1415,6 +1461,12 @@ module crux_pmu_tb;
 
   function automatic void sequence_clear();
     sequence_length = 0;
+    sequence_read_with = -1;
+  endfunction
+
+  function automatic void sequence_add_read(logic [15:0] address, int with_entry);
+    sequence_read_address = address;
+    sequence_read_with = with_entry;
   endfunction
 
   function automatic void sequence_add(logic [15:0] address, logic [31:0] data, longint not_before = 0);
@@ -1431,6 +1483,11 @@ module crux_pmu_tb;
     sequence_next = 0;
     sequence_done = 0;
     sequence_offering = 1'b0;
+    sequence_read_offered = 1'b0;
+    sequence_read_accepted = -1;
+    sequence_read_accepted_axi = -1;
+    sequence_read_answered = -1;
+    sequence_read_late = 1'b0;
     sequence_busy = 1'b1;
   endtask
 
@@ -3821,6 +3878,339 @@ module crux_pmu_tb;
     check_counters();
   endtask
 
+  //--------------------------------------------------------------------
+  // test=axi_order
+
+  localparam logic [15:0] ADDR_RESERVED = 16'h0FFC;
+  localparam int STREAM_WRITES = 44;
+
+  // Back-to-back writes to one address, with a read offered together with entry read_with.
+  // Returns the entry whose data the read must show at the earliest, or -1 for the value
+  // from before the stream.
+  task automatic write_stream(input logic [15:0] address, input logic [15:0] read_address, input int read_with,
+                              input logic [31:0] base_value, output int earliest, output int latest);
+    sequence_clear();
+    for (int i = 0; i < STREAM_WRITES; i++) sequence_add(address, base_value + 32'(i));
+    sequence_add_read(read_address, read_with);
+    sequence_run();
+
+    if (sequence_read_answered < 0) begin
+      fail($sformatf("read %04h offered with write %0d of a stream never answered", read_address, read_with));
+      earliest = -1;
+      latest = -1;
+      return;
+    end
+    if (sequence_read_response !== 2'b00)
+      fail($sformatf("read %04h beside a write stream answered %b", read_address, sequence_read_response));
+
+    // A write answered before the read was taken has been performed, and so has a write
+    // taken in the same edge as the read. Nothing answered after the read can show.
+    earliest = -1;
+    latest = -1;
+    for (int entry = 0; entry < STREAM_WRITES; entry++) begin
+      if (sequence_answered[entry] < sequence_read_accepted) earliest = entry;
+      if (sequence_accepted[entry] == sequence_read_accepted && entry > earliest) earliest = entry;
+      if (sequence_answered[entry] <= sequence_read_answered) latest = entry;
+    end
+    $display("read %04h offered with write %0d: taken at cycle %0d, answered %0d core cycles later, after %0d writes taken since",
+             read_address, read_with, sequence_read_accepted, sequence_read_answered - sequence_read_accepted,
+             sequence_writes_after_read());
+  endtask
+
+  task automatic test_axi_order();
+    logic [15:0] select_address;
+    logic [31:0] previous_value;
+    logic [31:0] wanted;
+    int earliest;
+    int latest;
+    bit matched;
+    int read_entries [4] = '{0, 0, 1, 9};
+
+    // ID read beside writes to a reserved address
+    foreach (read_entries[trial]) begin
+      write_stream(ADDR_RESERVED, ADDR_ID, read_entries[trial], 32'h5A00_0000, earliest, latest);
+      if (sequence_read_answered >= 0 && sequence_read_data !== model.id_value())
+        fail($sformatf("ID read beside a write stream returned %08h", sequence_read_data));
+      tick(8);
+    end
+
+    // read of the register that the stream writes
+    select_address = counter_address(0, 0, FIELD_SELECT);
+    for (int trial = 0; trial < 3; trial++) begin
+      previous_value = model.read(select_address);
+      write_stream(select_address, select_address, read_entries[trial + 1], 32'(trial * 16 + 1), earliest, latest);
+      if (sequence_read_answered < 0) continue;
+      matched = 1'b0;
+      for (int entry = earliest; entry <= latest; entry++) begin
+        wanted = (entry < 0) ? previous_value : sequence_data[entry] & 32'h3F;
+        if (sequence_read_data === wanted) matched = 1'b1;
+      end
+      if (!matched)
+        fail($sformatf("SELECT read beside its own write stream returned %08h, expected the value of write %0d to %0d",
+                       sequence_read_data, earliest, latest));
+      tick(8);
+    end
+    reg_write(select_address, 32'd0);
+    check_all_registers();
+  endtask
+
+  //--------------------------------------------------------------------
+  // test=shared_enable
+
+  localparam int HELD_BIT = 19;
+
+  // CTRL.ENABLE set with the ports quiet only until its response, so that events start in the
+  // first port cycle after it. The merge is then still learning the partitions' bounds.
+  task automatic enable_at_response();
+    quiet = 1'b1;
+    tick(8);
+    reg_write(ADDR_CTRL, 32'd1);
+    quiet = 1'b0;
+  endtask
+
+  task automatic hold_shared_bit(int index);
+    shared_mode = MODE_RANDOM;
+    shared_rate = 1000;
+    shared_allow = 32'(1) << index;
+  endtask
+
+  task automatic test_shared_enable();
+    localparam logic [47:0] REFERENCE_PERIOD = 48'h1_0000_0000;
+    localparam logic [5:0] HELD_CODE = 6'h20 + 6'(HELD_BIT);
+    longint baseline;
+    longint events;
+    longint enable_accept;
+    longint clear_answer;
+    longint at;
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    logic [127:0] record;
+    logic [127:0] wanted;
+    int gaps;
+    int counter;
+    longint period [SHARED_COUNTERS];
+    longint records [SHARED_COUNTERS];
+
+    all_direct();
+    clear_selects();
+    ready_mode = READY_HIGH;
+    hold_shared_bit(HELD_BIT);
+
+    // Every shared counter overflows in the first three counted cycles and again every 64
+    // events, with no other source active. No sample may be lost.
+    for (int trial = 0; trial < 3; trial++) begin
+      reg_write(lost_address(SHARED_SOURCE), 32'd0);
+      for (int n = 0; n < SHARED_COUNTERS; n++) begin
+        write_pair(SHARED_SOURCE, n, FIELD_COUNT_LO, 48'(-((trial == 1) ? 1 : 1 + (n + trial) % 3)));
+        write_pair(SHARED_SOURCE, n, FIELD_INTERVAL_LO, 48'(-64));
+        select_shared(n, HELD_BIT);
+      end
+      baseline = source_records[SHARED_SOURCE];
+      enable_at_response();
+      tick(200);
+      set_profiling(1'b0);
+      wait_drained(1000);
+      check_lost_registers();
+      if (discards[SHARED_SOURCE] != 0)
+        fail($sformatf("%0d shared-unit samples discarded after an enable with the trace port ready",
+                       discards[SHARED_SOURCE]));
+      check_no_loss("after every shared counter overflowed at the enable");
+      $display("shared counters at the enable, trial %0d: %0d records", trial, source_records[SHARED_SOURCE] - baseline);
+      if (source_records[SHARED_SOURCE] - baseline < 3 * SHARED_COUNTERS)
+        fail($sformatf("bench: only %0d shared-unit records in trial %0d", source_records[SHARED_SOURCE] - baseline, trial));
+    end
+    check_counters();
+    clear_selects();
+
+    // Counter 9 overflows on every event, with its bit held through the enable. The records
+    // are checked alone, since the bench cannot place the enable exactly. Counter 0 counts the
+    // same bit as a reference.
+    reg_write(lost_address(SHARED_SOURCE), 32'd0);
+    configure(SHARED_SOURCE, 0, HELD_CODE, REFERENCE_PERIOD);
+    configure(SHARED_SOURCE, 9, HELD_CODE, 1);
+    read_count_low(SHARED_SOURCE, 0, start_count);
+    observe_begin();
+    tick(10);
+    sequence_start();
+    enable_accept = sequence_accepted[0];
+    tick(2000);
+    sequence_clear();
+    sequence_add(ADDR_CTRL, 32'd0);
+    sequence_run();
+    clear_answer = sequence_answered[0];
+    poll_drained(sequence_accepted[0] + 1040, "after counter 9 overflowed on every event");
+    shared_mode = MODE_DIRECT;
+    read_count_low(SHARED_SOURCE, 0, end_count);
+    events = longint'(end_count - start_count);
+
+    gaps = 0;
+    for (int i = 0; i < observed_record.size(); i++) begin
+      record = observed_record[i];
+      wanted = pulse_record(SHARED_SOURCE, 9, HELD_CODE, record[127:80]);
+      if (record !== wanted)
+        fail($sformatf("record of counter 9\n    seen     %s\n    expected %s", record_text(record), record_text(wanted)));
+      at = ts_difference(record[127:80], ts_offset);
+      if (at < enable_accept - 4 || at > clear_answer + 4)
+        fail($sformatf("record stamped with cycle %0d, outside the enable from %0d to %0d: %s",
+                       at, enable_accept, clear_answer, record_text(record)));
+      if (i > 0 && record[127:80] != observed_record[i - 1][127:80] + 48'd1) begin
+        gaps++;
+        if (gaps <= 3)
+          fail($sformatf("timestamp %012h follows %012h: a sample of counter 9 is missing",
+                         record[127:80], observed_record[i - 1][127:80]));
+      end
+    end
+    $display("counter 9: %0d records for %0d events", observed_record.size(), events);
+    if (events < 1900) fail($sformatf("bench: the reference counted only %0d events", events));
+    if (longint'(observed_record.size()) != events)
+      fail($sformatf("counter 9 overflowed on %0d events and gave %0d records", events, observed_record.size()));
+    check_no_loss("after counter 9 overflowed on every event");
+
+    // Every shared counter overflows within the first three counted cycles of an enable and
+    // again every 64 events, with its bit pulsed through the enable. Counter 0 of scheduler 0
+    // counts the same pulses as a reference.
+    clear_selects();
+    for (int trial = 0; trial < 2; trial++) begin
+      reg_write(lost_address(SHARED_SOURCE), 32'd0);
+      configure(0, 0, 6'h20 + 6'(PULSE_BIT), REFERENCE_PERIOD);
+      for (int n = 0; n < SHARED_COUNTERS; n++) begin
+        period[n] = (trial == 1) ? 1 : 1 + n % 3;
+        write_pair(SHARED_SOURCE, n, FIELD_COUNT_LO, 48'(-period[n]));
+        write_pair(SHARED_SOURCE, n, FIELD_INTERVAL_LO, 48'(-64));
+        select_shared(n, PULSE_BIT);
+        records[n] = 0;
+      end
+      read_count_low(0, 0, start_count);
+      observe_begin();
+      pulse_from[0] = cycle + 4;
+      pulse_to[0] = cycle + 100000;
+      pulse_from[SHARED_SOURCE] = cycle + 4;
+      pulse_to[SHARED_SOURCE] = cycle + 100000;
+      tick(12);
+      sequence_start();
+      enable_accept = sequence_accepted[0];
+      tick(200);
+      sequence_clear();
+      sequence_add(ADDR_CTRL, 32'd0);
+      sequence_run();
+      clear_answer = sequence_answered[0];
+      poll_drained(sequence_accepted[0] + 1040, "after every shared counter overflowed at the enable");
+      pulse_to[0] = -1;
+      pulse_to[SHARED_SOURCE] = -1;
+      read_count_low(0, 0, end_count);
+      events = longint'(end_count - start_count);
+
+      foreach (observed_record[i]) begin
+        record = observed_record[i];
+        counter = int'(record[23:19]);
+        wanted = pulse_record(SHARED_SOURCE, counter, 6'h20 + 6'(PULSE_BIT), record[127:80]);
+        if (counter >= SHARED_COUNTERS) begin
+          fail({"record of a shared counter not in use: ", record_text(record)});
+          continue;
+        end
+        if (record !== wanted)
+          fail($sformatf("record of a shared counter\n    seen     %s\n    expected %s", record_text(record), record_text(wanted)));
+        at = ts_difference(record[127:80], ts_offset);
+        if (at < enable_accept - 4 || at > clear_answer + 4)
+          fail($sformatf("record stamped with cycle %0d, outside the enable from %0d to %0d: %s",
+                         at, enable_accept, clear_answer, record_text(record)));
+        records[counter]++;
+      end
+      if (events < 200) fail($sformatf("bench: the reference counted only %0d events", events));
+      for (int n = 0; n < SHARED_COUNTERS; n++) begin
+        longint overflows;
+        overflows = (events >= period[n]) ? 1 + (events - period[n]) / 64 : 0;
+        if (records[n] != overflows)
+          fail($sformatf("shared counter %0d overflowed %0d times from the enable and gave %0d records",
+                         n, overflows, records[n]));
+      end
+      $display("shared counters overflowing at the enable, trial %0d: %0d records for %0d events",
+               trial, observed_record.size(), events);
+      check_no_loss("after every shared counter overflowed at the enable");
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // test=fifo_hold
+
+  int bursts_sent = 0;
+
+  // A new PC for every warp of every scheduler, so that the records' PC fields differ
+  task automatic issue_every_warp();
+    for (int w = 0; w < WARPS; w++) begin
+      for (int s = 0; s < 4; s++) begin
+        direct[s].issue_valid = 1'b1;
+        direct[s].issue_warp = 4'(w);
+        direct[s].issue_pc = {4'(s), 4'(w), 8'($urandom()), $urandom()};
+        direct[s].issue_class = 3'($urandom_range(7));
+      end
+      tick();
+    end
+  endtask
+
+  // Every scheduler counter overflows in one cycle
+  task automatic burst_all();
+    for (int s = 0; s < 4; s++) begin
+      direct[s].event_bits = 16'hFFFF;
+      direct[s].event_warp = 4'($urandom_range(15));
+    end
+    tick();
+    bursts_sent++;
+  endtask
+
+  task automatic test_fifo_hold();
+    longint baseline [4];
+
+    all_direct();
+    clear_selects();
+    for (int s = 0; s < 4; s++) begin
+      direct[s].warp_active = 16'hFFFF;
+      for (int w = 0; w < WARPS; w++) direct[s].warp_stall[4*w +: 4] = 4'($urandom_range(1, 15));
+      direct[s].warp_ctx = $urandom();
+      for (int n = 0; n < counters; n++) configure(s, n, 6'h20 + 6'(n % 16), 1);
+      baseline[s] = source_records[s];
+    end
+    ready_mode = READY_HIGH;
+    set_profiling(1'b1);
+    issue_every_warp();
+
+    // bursts with the trace port ready
+    repeat (3) begin
+      burst_all();
+      wait_records(1000);
+      issue_every_warp();
+    end
+
+    // two bursts while the trace port is stopped
+    repeat (3) begin
+      ready_mode = READY_LOW;
+      burst_all();
+      tick(counters + 8);
+      burst_all();
+      tick(40 + $urandom_range(40));
+      ready_mode = READY_HIGH;
+      wait_records(1000);
+      issue_every_warp();
+    end
+
+    // Bursts under a random trace_ready. Four bursts of every counter stay within a sample
+    // buffer even if nothing leaves.
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    repeat (4) begin
+      burst_all();
+      tick(2 * counters + 8 + $urandom_range(20));
+    end
+    ready_mode = READY_HIGH;
+    wait_records(2000);
+    stop_and_check();
+
+    for (int s = 0; s < 4; s++)
+      if (source_records[s] - baseline[s] != longint'(bursts_sent * counters))
+        fail($sformatf("source %0d: %0d records for %0d bursts of %0d counters",
+                       s, source_records[s] - baseline[s], bursts_sent, counters));
+  endtask
+
   initial begin : main
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "regs";
@@ -3841,6 +4231,9 @@ module crux_pmu_tb;
       "idle_power": test_idle_power();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
+      "axi_order": test_axi_order();
+      "shared_enable": test_shared_enable();
+      "fifo_hold": test_fifo_hold();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
