@@ -93,7 +93,7 @@ Scan flops are SDFH cells swapped in after floorplanning and stitched by locatio
 Clocks
 ------
 
-``core_clk`` is defined on port ``clk`` at 888.889 ps. ``axi_clk`` is defined on port ``axi_clk`` at 1777.778 ps, with its rising edges on alternate rising edges of ``core_clk``. The two are synchronous and every path between them is timed. A core register that feeds the AXI domain is therefore checked against one core period, and an AXI register that feeds the core domain against one core period as well. In the shift mode both clock ports run at 100 MHz.
+``core_clk`` is defined on port ``clk`` at 888.889 ps. ``axi_clk`` is defined on port ``axi_clk`` at 1777.778 ps, with its rising edges on alternate rising edges of ``core_clk``. The two are synchronous and every path between them is timed. A core register that feeds the AXI domain is therefore checked against one core period, and an AXI register that feeds the core domain against one core period as well. The two ports may see their edges up to 25 ps apart either way, a window that the cluster's clock tree must meet, so every path between the clocks carries it as extra uncertainty for setup and hold. In the shift mode both clock ports run at 100 MHz.
 
 Clock gates are all instances of ``crux_clock_gate``, which holds one ``ICGx1_ASAP7_75t_R`` and drives its test enable from ``scan_en``. The gates sit near the leaves, one for each group of registers with a common enable, so that each enable comes from a register in the same region and has most of the cycle.
 
@@ -374,7 +374,7 @@ Partition pins
 Memories
 --------
 
-All ten SRAMs are ``fakeregfile_128x64``, 128 words of 64 bits with one read and one write port, 8.36 x 33.6 um, pins on the left edge on M4. They stand behind ``crux_sram_128x64``. The kit's behavioural model has other ports than its LEF and Liberty, so the project has its own model, written from those two views. The Liberty view gives ``rdata_out`` an unconditional arc from ``rclk`` and the kit's model drives X at an edge without a read, so the project's model drives a fixed pattern (``64'hBAD0_BAD0_BAD0_BAD0``) at such an edge instead of holding the last word read. A design that relies on the read port between reads will then put that pattern into its records. The Liberty view is typical only, so SRAM paths carry a 10% derate and figures that rest on it are estimates.
+All ten SRAMs are ``fakeregfile_128x64``, 128 words of 64 bits with one read and one write port, 8.36 x 33.6 um, pins on the left edge on M4. They stand behind ``crux_sram_128x64``. The kit's behavioural model has other ports than its LEF and Liberty, so the project has its own model, written from those two views. The Liberty view times ``rdata_out`` from every rising edge of ``rclk``, and the kit's model drives unknown data at an edge without a read, so the read data is valid only in the cycle after its read. The project's model drives a fixed pattern (``0xBAD0`` repeated) at such an edge, and every record FIFO takes the read data into a register of its own in that cycle if its output queue cannot take it. The Liberty view is typical only, so SRAM paths carry a 10% derate and figures that rest on it are estimates.
 
 Physical budgets
 ----------------
