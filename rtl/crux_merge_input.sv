@@ -28,6 +28,14 @@ module crux_merge_input #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
+  // Pointer step, wrapping at DEPTH when DEPTH is not a power of two
+  function automatic logic [POINTER_WIDTH-1:0] advance(logic [POINTER_WIDTH-1:0] pointer);
+    if ((DEPTH & (DEPTH - 1)) != 0 && pointer == POINTER_WIDTH'(DEPTH - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
   // Control gate
   logic gated_clk;
 
@@ -50,10 +58,10 @@ module crux_merge_input #(
       count <= '0;
     end else begin
       if (message_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= advance(write_pointer);
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= advance(read_pointer);
       end
       count <= count + (POINTER_WIDTH+1)'(message_valid) - (POINTER_WIDTH+1)'(pop);
     end
@@ -166,7 +174,7 @@ module crux_merge_input #(
   logic [47:0]              bound_kept;
   logic [47:0]              bound_popped;
 
-  assign next_pointer = read_pointer + 1'b1;
+  assign next_pointer = advance(read_pointer);
   assign next_head = entries[next_pointer] & STORED;
   assign watermark_next = (active & arrived) | ~rst_n ? arrived_next : watermark;
   assign arriving = message_valid ? message_data[127:80] & STORED[127:80] : watermark_next;

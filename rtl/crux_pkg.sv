@@ -36,8 +36,9 @@ package crux_pkg;
   localparam int MERGE_QUEUE_DEPTH = 4;
   // The shared-unit source has no sample buffer, so its queue also holds what it picks while
   // the partitions' bounds catch up after an enable, which takes 5 entries with the full flag
-  // taken from the count alone. The pointers wrap freely, so we round up to 8.
-  localparam int SHARED_QUEUE_DEPTH = 8;
+  // taken from the count alone. One more is spare. A deeper queue would take the final merge's
+  // scan chains over 300 flops.
+  localparam int SHARED_QUEUE_DEPTH = 6;
   localparam int SOURCES = 5;
   localparam logic [2:0] SHARED_SOURCE = 3'd4;
 
