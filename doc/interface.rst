@@ -296,7 +296,7 @@ The pick reads the blamed warp's entry in the PC shadow and the time. Without co
 
 A picked sample is discarded and counted as lost when the source's sample buffer holds 128 records. In the final revision it is also discarded and counted as lost when the blamed warp's slot, as read at the pick, is not in the counter's ``SLOT_MASK``. Every lost sample adds one to the source's ``LOST`` register and sets the counter's lost flag. The counter's next record carries the flag, which is then cleared.
 
-Shared-unit samples carry the timestamp of their event's port cycle plus the pick delay, with PC, stall reason, warp and slot all zero. The shared-unit source has no sample buffer. Its samples wait in an 8-entry queue in the merge until every other source's bound has passed them, and a pick while that queue holds 8 records is discarded and counted as lost like any other. No shared-unit sample is lost while the trace port is ready and no older record of another source is waiting. This holds from the first counted cycle of an enable, for a counter that overflows in every cycle and for all 24 counters overflowing together. The trace port carries one record per cycle, so while the shared-unit counters overflow in every cycle, each record of another source that leaves ahead of them keeps one more shared-unit sample waiting, and enough such records fill the queue.
+Shared-unit samples carry the timestamp of their event's port cycle plus the pick delay, with PC, stall reason, warp and slot all zero. The shared-unit source has no sample buffer. Its samples wait in a 6-entry queue in the merge until every other source's bound has passed them, and a pick while that queue holds 6 records is discarded and counted as lost like any other. No shared-unit sample is lost while the trace port is ready and no older record of another source is waiting. This holds from the first counted cycle of an enable, for a counter that overflows in every cycle and for all 24 counters overflowing together. The trace port carries one record per cycle, so while the shared-unit counters overflow in every cycle, each record of another source that leaves ahead of them keeps one more shared-unit sample waiting, and enough such records fill the queue.
 
 Record format
 -------------

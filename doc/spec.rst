@@ -263,11 +263,11 @@ The merge registers a message's timestamp at its pin and forms ``W_p`` a cycle l
 
 When profiling is enabled, every valid bit is cleared and the merge waits for a message from each source. A message that arrives at the same edge, or is still being incremented, is ignored, since it can be a null from before a timestamp write. This keeps a bound from before the write from blocking or passing a record. Toggling ``CTRL.ENABLE`` every few cycles therefore delays records, though it never reorders them.
 
-The merge's own 24 counters form source 4. Their path from the ``shared_event`` port to the count stage has the same depth as the schedulers' path, so the enable and the timestamp reach every source's count stage in the same cycle. They have no sample buffer and no credits, so their samples go straight into an 8-entry queue of their own, beside their own null register, and a pick while that queue is full discards its sample and counts it as lost.
+The merge's own 24 counters form source 4. Their path from the ``shared_event`` port to the count stage has the same depth as the schedulers' path, so the enable and the timestamp reach every source's count stage in the same cycle. They have no sample buffer and no credits, so their samples go straight into a 6-entry queue of their own, beside their own null register, and a pick while that queue is full discards its sample and counts it as lost.
 
-The depth of that queue follows from the bounds' latency. In steady state a partition's null reaches ``W_p`` 4 edges after the pick that made it, so a shared-unit sample leaves 3 edges after it is written and the queue holds 3. After an enable the bounds are unknown, and the partitions send their first null only once they see the drain flag clear. With ``CTRL.ENABLE`` set at edge 100, as in the example under Clocks, the count stages count at edge 104 and the shared-unit picks write the queue from edge 106 on, one per cycle. The partitions see the drain flag fall at edge 105, load their first null at edge 106 and send it at edge 107, so every ``W_p`` is valid at edge 109 and the first pop is at edge 110. The queue then holds 4 samples, and a fifth is written at edge 110. The full flag comes from the entry count alone, which keeps the pop off the pick's write path, so the queue needs 5 entries. All 24 counters overflowing at once need no more, because the pick takes one counter per cycle. The depth is 8, the next power of two, so the pointers wrap freely.
+The depth of that queue follows from the bounds' latency. In steady state a partition's null reaches ``W_p`` 4 edges after the pick that made it, so a shared-unit sample leaves 3 edges after it is written and the queue holds 3. After an enable the bounds are unknown, and the partitions send their first null only once they see the drain flag clear. With ``CTRL.ENABLE`` set at edge 100, as in the example under Clocks, the count stages count at edge 104 and the shared-unit picks write the queue from edge 106 on, one per cycle. The partitions see the drain flag fall at edge 105, load their first null at edge 106 and send it at edge 107, so every ``W_p`` is valid at edge 109 and the first pop is at edge 110. The queue then holds 4 samples, and a fifth is written at edge 110. The full flag comes from the entry count alone, which keeps the pop off the pick's write path, so the queue needs 5 entries. All 24 counters overflowing at once need no more, because the pick takes one counter per cycle. The depth is 6, one entry over that need. A deeper queue would not fit the final merge's scan chains, which hold at most 300 flops each on 22 chains.
 
-The 3 spare entries absorb records of other sources. A partition's sample delays its bound by up to 3 cycles, because its next null waits until the sample has left the partition, and each record of another source that leaves ahead of the shared-unit samples takes a trace cycle from them. While the shared-unit counters overflow in every cycle, such records therefore fill the queue.
+The spare entry absorbs one record of another source. A partition's sample delays its bound by up to 3 cycles, because its next null waits until the sample has left the partition, and each record of another source that leaves ahead of the shared-unit samples takes a trace cycle from them. While the shared-unit counters overflow in every cycle, such records therefore fill the queue.
 
 Staging and trace output
 ------------------------
