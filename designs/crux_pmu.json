@@ -42,18 +42,15 @@
       "+test=regs",
       "+test=events",
       "+test=blame",
-      "+test=burst",
+      "+test=burst,shared_enable",
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure,fifo_hold",
       "+test=order",
       "+test=wrap",
       "+test=drain",
       "+test=idle",
       "+test=core_reset",
-      "+test=axi_reset",
-      "+test=axi_order",
-      "+test=shared_enable",
-      "+test=fifo_hold"
+      "+test=axi_reset,axi_order"
     ]
   },
   "spec": "doc/spec.rst",

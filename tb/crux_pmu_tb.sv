@@ -4211,31 +4211,62 @@ module crux_pmu_tb;
                        s, source_records[s] - baseline[s], bursts_sent, counters));
   endtask
 
+  // A run may name several tests, separated by commas, with both resets between them
+  task automatic next_test();
+    int core_count = core_resets;
+    int axi_count = axi_resets;
+    all_direct();
+    ready_mode = READY_HIGH;
+    tick(20);
+    core_reset_length = 16;
+    core_reset_at = cycle + 2;
+    axi_reset_length = 8;
+    axi_reset_at = axi_cycle + 2;
+    while (core_resets == core_count || axi_resets == axi_count) @(posedge clk);
+    monitor_on = 1'b0;
+    setup();
+  endtask
+
   initial begin : main
     int seed;
+    string tests [$];
+    string remaining;
     if (!$value$plusargs("test=%s", test_name)) test_name = "regs";
     show_records = $test$plusargs("show_records");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    remaining = test_name;
+    for (int position = 0; position <= remaining.len(); position++) begin
+      if (position == remaining.len() || remaining[position] == ",") begin
+        tests.push_back(remaining.substr(0, position - 1));
+        remaining = remaining.substr(position + 1, remaining.len() - 1);
+        position = -1;
+        if (remaining.len() == 0) break;
+      end
+    end
     setup();
-    case (test_name)
-      "regs": test_regs();
-      "events": test_events();
-      "blame": test_blame();
-      "burst": test_burst();
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "order": test_order();
-      "wrap": test_wrap();
-      "drain": test_drain();
-      "idle": test_idle();
-      "idle_power": test_idle_power();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
-      "axi_order": test_axi_order();
-      "shared_enable": test_shared_enable();
-      "fifo_hold": test_fifo_hold();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (tests[index]) begin
+      if (index > 0) next_test();
+      test_name = tests[index];
+      case (test_name)
+        "regs": test_regs();
+        "events": test_events();
+        "blame": test_blame();
+        "burst": test_burst();
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "order": test_order();
+        "wrap": test_wrap();
+        "drain": test_drain();
+        "idle": test_idle();
+        "idle_power": test_idle_power();
+        "core_reset": test_core_reset();
+        "axi_reset": test_axi_reset();
+        "axi_order": test_axi_order();
+        "shared_enable": test_shared_enable();
+        "fifo_hold": test_fifo_hold();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
     finish_run();
   end
 
