@@ -255,7 +255,49 @@ proc outline_of {master} {
   return $stem
 }
 
+# Port hold budgets as sign-off sees them
+# Sign-off times each corner in a session of its own, so its budgets count from the register nearest that corner's
+# mean clock arrival, while this session took one register for both corners before the wires were extracted. Run
+# route-r13's final counter partition read its hold met here and -2.7 ps at FF at sign-off, on scan_in[9] into a
+# register clocked 30 ps after the mean. Each min budget is therefore tightened by how far the reference lies
+# from the mean at the worst corner, on the side that makes hold harder: late for inputs, early for outputs.
+proc tighten_port_holds {} {
+  global out
+  set written $out/reports/eco_constraints.sdc
+  write_sdc -no_timestamp $written
+  set stream [open $written]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\]((?: -rise| -fall)?) -min -add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$}
+  set offsets {}
+  set count 0
+  foreach line $lines {
+    if {![regexp $pattern $line -> direction value clock edge reference port]} continue
+    if {![dict exists $offsets $clock,$reference]} {
+      lassign [::clock_arrival::measure $clock] name pins means
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $reference] vertices] 0] rise 1] $name]
+      set late 0
+      set early 0
+      dict for {corner time} $arrival {
+        set late [expr {max($late, $time - [dict get $means $corner])}]
+        set early [expr {max($early, [dict get $means $corner] - $time)}]
+      }
+      dict set offsets $clock,$reference [list [sta::time_sta_ui $late] [sta::time_sta_ui $early]]
+      puts [format "eco port hold budgets on %s: reference %s, %.1f ps late and %.1f ps early of the mean" \
+        $clock $reference [sta::time_sta_ui $late] [sta::time_sta_ui $early]]
+    }
+    lassign [dict get $offsets $clock,$reference] late early
+    set shift [expr {$direction eq "input" ? $late : $early}]
+    if {$shift <= 0} continue
+    set_${direction}_delay [expr {$value - $shift}] -clock $clock {*}$edge -min -reference_pin [get_pins $reference] \
+      [get_ports $port]
+    incr count
+  }
+  puts "eco port hold budgets tightened on $count port delays"
+}
+
 extract_and_read eco_before
+tighten_port_holds
 lassign [slack_summary] setup hold
 # Slew and capacitance at every loaded corner: the fast corner's pin capacitances make some slews longer there
 # than at the slow corner, where the placement stages repair.
