@@ -113,7 +113,10 @@ proc repair_electrical {pass} {
       set sum_x [expr {$sum_x + [lindex $load 2]}]
       set sum_y [expr {$sum_y + [lindex $load 3]}]
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_[lindex $vt_flavours 0] -load_pins [get_pins [lmap load $far {lindex $load 1}]] \
+    # A wide net gets a strong buffer, since no later repair sees the new net's wires: run route-r13's base merge
+    # put a BUFx4 in front of 60 loads of the trace_ready select and read -47 ps on it once routed.
+    set buffer [expr {[llength $far] > 16 ? "BUFx12f" : "BUFx4"}]
+    insert_buffer -buffer_cell ${buffer}_ASAP7_75t_[lindex $vt_flavours 0] -load_pins [get_pins [lmap load $far {lindex $load 1}]] \
       -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]] \
       -buffer_name eco_electrical -net_name eco_electrical
     incr buffered
