@@ -299,6 +299,12 @@ proc tighten_port_holds {} {
   puts "eco port hold budgets tightened on $count port delays"
 }
 
+# Slew is repaired to a margin under the cell libraries' limit of 320 ps, which sign-off holds every pin to: run
+# route-r13's base merge read its slews met here after its route and 4 pins over by up to 2.0 ps at sign-off,
+# whose extraction comes out slightly unlike this one.
+set eco_slew_limit [expr {0.95 * 320}]
+set_max_transition $eco_slew_limit [current_design]
+
 extract_and_read eco_before
 tighten_port_holds
 lassign [slack_summary] setup hold
@@ -342,46 +348,109 @@ proc cells_changed {before} {
   return $changed
 }
 
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set routed [routed_nets]
-if {!$met_as_read} {
-  # First by swaps alone, which keep the routing: the drivers of nets over their slew or capacitance limit and the
-  # cells of paths that miss setup go to faster flavours, then cells of paths short of hold to slower ones where
-  # setup keeps 15 ps. Hold is taken to the margin of the repair below. These swaps are made by replace_cell with
-  # the global router stopped. repair_timing's own swaps stopped OpenROAD in grt::GlobalRouter::addDirtyNet
-  # without it, and with it the router's incremental end removed the wires of every net on a swapped cell (run
-  # route-r7's trials).
-  foreach pin [electrical_violators] {
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction==output"]
-    if {[llength $driver] != 1 || [sta::is_clock [sta::find_pin [get_full_name $driver]]]} continue
-    set cell [get_cells -of_objects $driver]
-    set faster [swapped_master [get_property $cell ref_name] 1]
-    if {$faster ne ""} {
-      puts "eco electrical swap [get_full_name $cell] to $faster"
-      replace_cell [get_full_name $cell] $faster
+# Weak drivers on paths that miss setup
+# A cell of the largest size of its function that drives a long wire gives a slow edge, which the next cell's
+# delay or the clock gate's setup time pays again: run route-r13's final merge missed by 5.7 ps at sign-off on an
+# AO21x2 whose 54 um wire to a clock gate's enable gave a 103 ps edge, and its base merge by 1.9 ps behind an
+# AOI211x1 with 16 fF and a 232 ps edge. repair_timing's rebuffering gave up on both (RSZ-0075). On each path
+# under margin_ps, the stage with the slowest edge over slew_ps gets the next size of its function where there is
+# one, and otherwise a fast buffer beside it that takes all its loads. Returns the number of cells changed.
+proc repair_weak_drivers {margin_ps slew_ps} {
+  set block [ord::get_db_block]
+  set worst {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
+    set best ""
+    set best_slew $slew_ps
+    foreach pin [[$end path] pins] {
+      if {[sta::is_clock $pin] || [get_property $pin direction] ne "output" \
+          || ![llength [get_pins -quiet [get_full_name $pin]]]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $best_slew} {
+        set best [get_full_name $pin]
+        set best_slew $slew
+      }
+    }
+    if {$best ne ""} {
+      dict set worst $best $best_slew
     }
   }
-  read_extracted $::eco_parasitics
-  puts "eco setup swaps [setup_swaps 2]"
-  puts "eco hold swaps [hold_swaps $eco_hold_margin 15 6]"
-  lassign [slack_summary] setup hold
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "eco electrical violations $electrical"
-  puts "eco routed nets [routed_nets] of $routed before the swaps"
+  set resized 0
+  set buffered 0
+  dict for {name slew} $worst {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set larger [larger_cell [[$inst getMaster] getName]]
+    if {$larger ne ""} {
+      puts [format "eco weak driver %s (%.0f ps): %s" $name $slew $larger]
+      replace_cell [get_full_name $cell] $larger
+      incr resized
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} continue
+    puts [format "eco weak driver %s (%.0f ps): buffer before %d loads" $name $slew [llength $loads]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive -net_name eco_drive
+    incr buffered
+  }
+  puts "eco weak drivers: $resized resized, $buffered buffered"
+  return [expr {$resized + $buffered}]
 }
-if {$met_as_read} {
-  file copy -force $::env(INPUT) $out/13_eco.odb
-} elseif {$setup >= 0 && $hold >= $eco_hold_margin && $electrical == 0 && ![llength [cells_changed $before]] \
-    && [routed_nets] == $routed} {
-  puts "eco met by flavour swaps alone: no routing"
-  write_db $out/13_eco.odb
-} else {
+
+# The signal nets of every cell within margin_um of a violation in the router's report, for at most 100
+# violations
+proc nets_near_violations {report margin_um} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [ord::microns_to_dbu [expr {$x1 - $margin_um}]] [ord::microns_to_dbu [expr {$y1 - $margin_um}]] \
+      [ord::microns_to_dbu [expr {$x2 + $margin_um}]] [ord::microns_to_dbu [expr {$y2 + $margin_um}]]]
+  }
+  if {![llength $boxes] || [llength $boxes] > 100} {
+    error "eco: the report $report gives [llength $boxes] violation boxes, not 1 to 100"
+  }
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area left bottom right top
+      if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc electrical_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# One round of repair with routing: electrical repair, weak drivers, setup and hold repair, legalization of the
+# new and resized cells only, and a new route of every net on a changed cell. The routed result is written and
+# extracted in a session of its own, and where it misses, the swap rounds run once more on it: a swap keeps every
+# wire, so no route follows them.
+proc eco_route_round {round setup} {
+  global out block eco_setup_margin eco_hold_margin setup_repair_iterations max_utilization route_rounds
+  set before [cell_states]
   global_route -start_incremental
 
   # Up to three passes, since one size step is not always enough on a long wire
   for {set pass 1} {$pass <= 3 && [llength [electrical_violators]]} {incr pass} {
     repair_electrical $pass
   }
+  repair_weak_drivers $eco_setup_margin 80
   # Setup is repaired to a margin, since the rerouted nets come out unlike the router's estimate: run route-r6's
   # merge repaired to +0.015 ps on that estimate and read -4.4 ps at sign-off.
   if {$setup < $eco_setup_margin} {
@@ -425,7 +494,7 @@ if {$met_as_read} {
       incr destroyed
     }
   }
-  puts "eco nets rerouted [llength $touched], wires removed $destroyed"
+  puts "eco round $round: nets rerouted [llength $touched], wires removed $destroyed"
 
   check_placement -verbose
   global_connect
@@ -481,25 +550,90 @@ if {$met_as_read} {
       puts "eco route attempt $attempt: pin $pin has no access point, wires of net [$net getName] removed"
     }
   }
-  route_until_clean $route $out/reports/eco_drc.rpt $route_messages $route_rounds eco
+  if {[catch {route_until_clean $route $out/reports/eco_drc.rpt $route_messages $route_rounds eco} message]} {
+    if {![regexp {violations left after} $message]} {
+      error $message
+    }
+    # Violations that rerouting their own nets does not clear: the nets of the cells around them go as well, once.
+    # Run route-r13's base top kept 5 shorts through both rounds, 4 of them on one net beside its neighbours'
+    # pins on M2.
+    set nets [concat [route_report_nets $out/reports/eco_drc.rpt] [nets_near_violations $out/reports/eco_drc.rpt 1.0]]
+    set removed 0
+    foreach net [lsort -unique $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    puts "eco: $message; the wires of $removed nets in and around the violations removed and routed again"
+    tee -variable route_messages $route
+    route_until_clean $route $out/reports/eco_drc.rpt $route_messages 1 eco
+  }
   write_db $out/13_eco.odb
 
-  # Swaps after the route
   # The routed repair aims at its margin on the global router's estimate of the rerouted nets, and the route can
-  # come out slower: run route-r8's final merge aimed at +5 ps and read -4.1 ps once routed and extracted. So the
-  # routed result is extracted in a session of its own, and where it misses setup, the swap rounds run once more
-  # on it. A swap keeps every wire, so no route follows; a level that meets setup after its route is left as
-  # routed. Port paths keep the margin over sign-off's reference register through the constraints' budget margin.
-  extract_and_read eco_after $out/13_eco.odb
+  # come out slower: run route-r8's final merge aimed at +5 ps and read -4.1 ps once routed and extracted. Port
+  # paths keep the margin over sign-off's reference register through the constraints' budget margin.
+  extract_and_read eco_round$round $out/13_eco.odb
   lassign [slack_summary] setup hold
-  if {$setup < 0} {
+  if {$setup < 0 || $hold < $eco_hold_margin} {
     set routed [routed_nets]
-    puts "eco setup swaps after the route [setup_swaps 2]"
-    puts "eco hold swaps after the route [hold_swaps $eco_hold_margin 15 6]"
+    puts "eco setup swaps after round $round [setup_swaps 2]"
+    puts "eco hold swaps after round $round [hold_swaps $eco_hold_margin 15 6]"
     lassign [slack_summary] setup hold
     if {[routed_nets] != $routed} {
-      error "eco: the swaps after the route changed the routed nets, [routed_nets] of $routed"
+      error "eco: the swaps after round $round changed the routed nets, [routed_nets] of $routed"
     }
     write_db $out/13_eco.odb
+  }
+  set electrical [electrical_count]
+  puts "eco round $round: setup $setup ps, hold $hold ps, electrical violations $electrical"
+  return [list $setup $hold $electrical]
+}
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set routed [routed_nets]
+if {!$met_as_read} {
+  # First by swaps alone, which keep the routing: the drivers of nets over their slew or capacitance limit and the
+  # cells of paths that miss setup go to faster flavours, then cells of paths short of hold to slower ones where
+  # setup keeps 15 ps. Hold is taken to the margin of the repair below. These swaps are made by replace_cell with
+  # the global router stopped. repair_timing's own swaps stopped OpenROAD in grt::GlobalRouter::addDirtyNet
+  # without it, and with it the router's incremental end removed the wires of every net on a swapped cell (run
+  # route-r7's trials).
+  foreach pin [electrical_violators] {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction==output"]
+    if {[llength $driver] != 1 || [sta::is_clock [sta::find_pin [get_full_name $driver]]]} continue
+    set cell [get_cells -of_objects $driver]
+    set faster [swapped_master [get_property $cell ref_name] 1]
+    if {$faster ne ""} {
+      puts "eco electrical swap [get_full_name $cell] to $faster"
+      replace_cell [get_full_name $cell] $faster
+    }
+  }
+  read_extracted $::eco_parasitics
+  puts "eco setup swaps [setup_swaps 2]"
+  puts "eco hold swaps [hold_swaps $eco_hold_margin 15 6]"
+  lassign [slack_summary] setup hold
+  set electrical [electrical_count]
+  puts "eco electrical violations $electrical"
+  puts "eco routed nets [routed_nets] of $routed before the swaps"
+}
+if {$met_as_read} {
+  file copy -force $::env(INPUT) $out/13_eco.odb
+} elseif {$setup >= 0 && $hold >= $eco_hold_margin && $electrical == 0 && ![llength [cells_changed $before]] \
+    && [routed_nets] == $routed} {
+  puts "eco met by flavour swaps alone: no routing"
+  write_db $out/13_eco.odb
+} else {
+  # Rounds with routing until the routed and extracted result meets setup, hold to its margin and every slew and
+  # capacitance limit, at most eco_route_rounds of them. Run route-r13's merges ended one round 1.9 and 5.7 ps
+  # short of setup at sign-off, the base merge 4 pins over the slew limit as well.
+  set eco_route_rounds 3
+  for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+    lassign [eco_route_round $round $setup] setup hold electrical
+    if {$setup >= 0 && $hold >= $eco_hold_margin && $electrical == 0} {
+      break
+    }
   }
 }
