@@ -125,7 +125,7 @@ The slave has a 16-bit byte address and 32-bit data, on ``axi_clk``. Its signals
 
 * Address bits 1 and 0 are ignored. The protection bits are accepted and ignored.
 * The slave handles one transfer at a time. The write address and the write data may arrive in either order or together, and the write is performed once it has both.
-* When a write (address and data both held) and a read address are waiting together, the write is performed first, so the read returns the written value. A read whose address was taken no later than the edge at which a write is answered (``bvalid`` rises) is performed before any later write. At most one write is therefore answered from the edge of a read's address handshake to the edge at which its ``rvalid`` rises.
+* When a write (address and data both held) and a read address are waiting together, the write is performed first, so the read returns the written value, unless the read's address was taken no later than the edge at which the previous write was answered (``bvalid`` rises). Such a read is performed before any later write, so at most one write is answered from the edge of a read's address handshake to the edge at which its ``rvalid`` rises.
 * A write with ``wstrb`` other than ``4'b1111`` changes nothing and is answered SLVERR (``2'b10``). Every other access is answered OKAY.
 * Reserved addresses read as zero and ignore writes.
 * With ``bready`` and ``rready`` held high, every transfer completes within 16 ``axi_clk`` cycles of its last handshake on the address and data channels.
