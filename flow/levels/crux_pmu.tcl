@@ -77,6 +77,10 @@ set cap_margin 20
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
+# The register tree's 70 sinks lie along the 340 um south strip, and a level-balancing leaf reached a register
+# 116 um from its buffer, whose clock slew read 122.9 ps at TT against 60 (run route-r14, both revisions): sinks
+# farther than this from their leaf's driver get a copy of it, as in the partitions.
+set clock_leaf_reach 40
 # The partitions' clock pins get a trunk of their own, a BUFx12 at most every 50 um, and each branch is delayed so
 # that the registers behind its pin are clocked with the top's own.
 set clock_trunk_clock core_clk
