@@ -11,7 +11,7 @@ budgets.
 Outline and placement
 ---------------------
 
-The figures below are those of the outline in which both revisions of run ``route-r11`` are built, as the level
+The figures below are those of the outline in which both revisions of run ``route-r14`` are built, as the level
 settings in ``flow/levels/`` give them. The earlier outline (367.632 x 156.60 um) is the one that runs
 ``route-r2`` and ``route-r3`` were built in, and figures from those runs are marked as such.
 
@@ -231,8 +231,8 @@ views, so no check at the cluster level can show a miss: the window is a require
 
 The block's clock trees are built for an insertion delay of at most 595 ps for ``core_clk`` and 714 ps for
 ``axi_clk``, from the port to the registers at SS with the 5% derate, and a skew of at most 100 ps. The flat timing
-of run ``route-r10`` measured 555.1 ps and 74.5 ps for ``core_clk`` and 567.5 ps and 19.6 ps for ``axi_clk`` on the
-base revision, and that of run ``route-r11`` 551.3 ps, 59.4 ps, 567.7 ps and 19.2 ps on the final. In run ``route-r9`` the top's trunk reached the
+of run ``route-r14`` measured 549.3 ps and 66.5 ps for ``core_clk`` and 568.6 ps and 19.7 ps for ``axi_clk`` on the
+base revision, and 550.4 ps, 70.3 ps, 539.3 ps and 18.9 ps on the final. In run ``route-r9`` the top's trunk reached the
 merge's clock pin 21 to 30 ps before the counter partitions' pins (154.6 against 176.0 to 181.8 ps in the base,
 153.6 against 177.3 to 183.2 ps in the final, by the views' latencies at SS), so that the registers behind all five
 pins are clocked within 470.9 to 483.2 ps (base) and 481.1 to 488.2 ps (final); the top's own registers are aimed
@@ -281,9 +281,8 @@ M7 strap of the same net. The static drop is analysed with the supply fed at tho
 cluster's choice, since the analysis takes the supply at the crossing points. The 3% drop budget per rail is split as 2% (12.6 mV) at the top and 1% (6.3 mV) in each partition. The
 counter partitions draw about 3.2 uA/um2, so the M8 straps that feed them must cross the block at most 88 um
 apart: fed only from the die's edges, an M7 strap over a counter partition would drop about 46 mV.
-Sign-off measured 0.64% at the top, 0.21% in the counter partition and 0.22% in the merge of the base revision,
-(run ``route-r10``), and 0.64%, 0.16% and 0.27% in the final (runs ``route-r11`` for the top and the merge,
-``route-r10`` for the counter partition).
+Sign-off measured 0.64% at the top, 0.15% in the counter partition and 0.31% in the merge of the base revision,
+and 0.65%, 0.15% and 0.25% in the final (run ``route-r14``).
 
 Routing layers and keep-outs
 ----------------------------
@@ -427,26 +426,25 @@ on that model and is an estimate. The static drop takes each SRAM at 3 mW rather
 Verification status
 -------------------
 
-Run ``route-r11`` (``make signoff`` from a clean clone of ``fb8dde8``, the release commit, reusing the build of run
-``route-r10`` where the stamps of a stage's inputs were unchanged) built and judged both revisions. Every level of
-both revisions passes its whole sign-off run and ``signoff run --release``: the counter partition, the merge and
-the top, the base's on the layouts of ``route-r10`` and the final merge and top on layouts of ``route-r11``.
-Flat timing across the levels passes in both: base setup +4.6 ps and hold +2.0 ps at FF (``route-r10``), final
-setup +7.3 ps and hold +1.8 ps at FF (``route-r11``; crossings +9.0 ps and +22.5 ps). Every detailed route of
-both runs ended at no violation by the router's own count.
-A build of the same commit from an empty folder (run ``route-r12``) gave the base revision's routed databases
-again, digest for digest, but not the final's: its final merge missed setup by 0.2 ps on one input path and failed
-sign-off. The views to integrate are those of ``route-r11``'s layouts.
+Run ``route-r14`` built and judged both revisions at commit ``47b7962``, from the counter partitions' layouts of
+run ``route-r13`` and the merges' routes of that run, through the ECO, and both tops from their floorplans. Every
+level of both revisions passes its whole sign-off run. Flat timing across the levels passes in both: base setup
++5.3 ps and hold +2.0 ps at FF (crossings into and out of the partitions +29.9 ps and +20.2 ps), final setup
++4.6 ps and hold +2.1 ps at FF (crossings +16.1 ps and +11.5 ps). The paths between ``core_clk`` and ``axi_clk``,
+timed with the 25 ps pin window, meet hold at FF by +2.0 ps (base) and +2.2 ps (final), from ``core_clk`` to
+``axi_clk``. Every detailed route of the run ended at no violation by the router's own count. The views to
+integrate are those of ``route-r14``'s layouts. Release 1.0 (``fb8dde8``, run ``route-r11``) predates the repairs
+to the record FIFOs, the AXI4-Lite slave's read order, the shared-unit queue and the pin window, and its views are
+not to be integrated. The release runs (``signoff run --release``) of ``crux_pmu`` base and ``crux_pmu`` final had not ended when this was written; no release has been declared on these layouts.
 Sign-off times the top with the partitions' timing views as given and does not compare a view with
 its layout, so the flat timing of ``make flat`` is the check that covers that.
 
-``make handoff`` built all twelve files at each level of both revisions: the base's and the final counter
-partition's in ``route-r10``, the final merge's and top's in ``route-r11``. In ``route-r8`` the
+``make handoff`` built all twelve files at each level of both revisions in ``route-r14``. In ``route-r8`` the
 partitions' pin files were the same in both revisions, and so were the merge's abstracts; the counter partition's
 two abstracts had the same pins and routing obstructions, and their threshold-voltage layer obstructions differed
 by 0.011 um at the west edge, where the final's reach further. These were not compared again on ``route-r9``'s
 files; its sign-off runs' frozen check held the final's pins, pin order and outline to the base's at every level.
-``make compare-LEVEL`` passed at every level on the routed databases of ``route-r11`` (and, in an
+``make compare-LEVEL`` passed at every level on the routed databases of ``route-r14`` (and, in an
 earlier run, failed on a copy of the counter partition with one SRAM moved by 0.216 um and on a copy with one VSS
 strap removed). The abstract has not been checked in a cluster-level DRC, and the timing views cover the
 functional mode only.

@@ -636,6 +636,160 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 0
      - 7,965 (own)
      - 1,046
+   * - ``route-r13``
+     - ``8c69725`` (four repairs to the RTL and top constraints; empty build folder)
+     - ``crux_sched`` base
+     - GDS, SIGNOFF PASS (28 checks)
+     - +15.3 (sign-off)
+     - 0 (sign-off)
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 24,115
+     - 3,516
+   * - ``route-r13``
+     - ``8c69725`` (as above)
+     - ``crux_sched`` final
+     - GDS, SIGNOFF PASS (29, frozen among them) after the ECO's port hold budgets (first run FAIL, hold -2.7 at FF)
+     - +17.0 (sign-off)
+     - 0 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 25,870
+     - 3,778
+   * - ``route-r13``
+     - ``8c69725`` (as above)
+     - ``crux_merge`` base
+     - GDS, SIGNOFF FAIL (slack, electrical: 4 pins up to 2.0 ps over the slew limit)
+     - -1.9 (sign-off)
+     - -2.0 (sign-off)
+     - +2.4 (sign-off)
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - ``route-r13``
+     - ``8c69725`` (as above)
+     - ``crux_merge`` final
+     - GDS, SIGNOFF FAIL (slack)
+     - -5.7 (sign-off)
+     - -5.7 (sign-off)
+     - +2.5 (sign-off)
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - ``route-r13``
+     - ``8c69725`` (as above)
+     - ``crux_pmu`` base
+     - ECO route stopped with 5 violations; no GDS
+     - +16.9 (ECO read)
+     - not read
+     - -1.1 (ECO read)
+     - 0
+     - 5
+     - not kept
+     - not kept
+   * - ``route-r13``
+     - ``8c69725`` (as above)
+     - ``crux_pmu`` final
+     - GDS; sign-off not run (no base top GDS for its frozen check)
+     - +19.5 (ECO end)
+     - not read
+     - +0.4 (ECO end)
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - ``route-r14``
+     - ``21decbc`` (ECO rounds; route-r13's routes and counter partitions)
+     - ``crux_sched`` base
+     - GDS (route-r13's), SIGNOFF PASS (28 checks)
+     - +15.3 (sign-off)
+     - 0 (sign-off)
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 24,115
+     - 3,516
+   * - ``route-r14``
+     - ``21decbc`` (as above)
+     - ``crux_sched`` final
+     - GDS (route-r13's), SIGNOFF PASS (29)
+     - +17.0 (sign-off)
+     - 0 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 25,870
+     - 3,778
+   * - ``route-r14``
+     - ``21decbc`` (as above)
+     - ``crux_merge`` base
+     - GDS after two routed ECO rounds, SIGNOFF PASS (28)
+     - +5.2 (sign-off)
+     - 0 (sign-off)
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 43,502
+     - 6,178
+   * - ``route-r14``
+     - ``21decbc`` (as above)
+     - ``crux_merge`` final
+     - GDS after one routed ECO round, SIGNOFF PASS (29)
+     - +4.2 (sign-off)
+     - 0 (sign-off)
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 43,676
+     - 6,179
+   * - ``route-r14``
+     - ``21decbc`` (as above)
+     - ``crux_pmu`` base
+     - GDS, SIGNOFF FAIL (clocks: 122.9 ps of clock slew at TT on one register)
+     - +24.1 (ECO end)
+     - not read
+     - +2.0 (ECO end)
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - ``route-r14``
+     - ``21decbc`` (as above)
+     - ``crux_pmu`` final
+     - GDS, SIGNOFF FAIL (clocks: 122.7 ps)
+     - +8.4 (ECO end)
+     - not read
+     - +2.3 (ECO end)
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - ``route-r14``
+     - ``47b7962`` (top clock tree: far leaf sinks get a driver copy)
+     - ``crux_pmu`` base
+     - GDS, SIGNOFF PASS (29, levels among them)
+     - +40.4 (sign-off)
+     - 0 (sign-off)
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 9,025 (own)
+     - 1,125
+   * - ``route-r14``
+     - ``47b7962`` (as above)
+     - ``crux_pmu`` final
+     - GDS, SIGNOFF PASS (30, levels and frozen among them)
+     - +25.3 (sign-off)
+     - 0 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 9,187 (own)
+     - 1,138
 
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
-``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst``, ``route-r10.rst``, ``route-r11.rst`` and ``route-r12.rst``.
+``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst``, ``route-r10.rst``, ``route-r11.rst``, ``route-r12.rst``, ``route-r13.rst`` and ``route-r14.rst``.

@@ -4,64 +4,74 @@ Crux-PMU is the performance monitor and PC sampler of one GPU shader cluster. Fo
 
 ![Routed top level](doc/img/crux_pmu_routed.png)
 
-The routed top, base revision (run `route-r10`): the four counter partitions and the merge stand along the north edge, each with its SRAMs at its south edge, and the top's own logic lies in the south strip. Flops are red, logic blue, buffers green, clock gates yellow, SRAMs dark grey and fill light grey. The picture is drawn by `flow/picture.py` from the final databases of all three levels; `doc/img/crux_pmu_final_routed.png` is the final revision's (run `route-r11`).
+The routed top, base revision (run `route-r14`): the four counter partitions and the merge stand along the north edge, each with its SRAMs at its south edge, and the top's own logic lies in the south strip. Flops are red, logic blue, buffers green, clock gates yellow, SRAMs dark grey and fill light grey. The picture is drawn by `flow/picture.py` from the final databases of all three levels; `doc/img/crux_pmu_final_routed.png` is the final revision's, from the same run.
 
 ## Status
 
-**Release 1.0 is declared at commit `fb8dde8`.** Both revisions pass sign-off at every level in one outline: the release run `route-r11` (record `runs/route-r11.rst`), `make signoff SIGNOFF_RECORD=--record` in a clean clone of `fb8dde8`, ended with exit status 0, every level of both revisions SIGNOFF PASS and both revisions' own checks passing, and `signoff run --release` passed on all six level and revision pairs. That run reused the build folder of `route-r10` where the flow's content stamps of a stage's inputs were unchanged: the base revision's levels and the final counter partition are `route-r10`'s layouts (their ECO outputs came out byte for byte the same), and the final merge (from its ECO on) and the final top (from its floorplan on) were built again. A build of `fb8dde8` from an empty folder, run `route-r12` (record `runs/route-r12.rst`), did not give those layouts again: the base revision's routed databases came out the same, digest for digest, and pass, but the final counter partition's and merge's hold stages wrote different databases from the same input, and the final merge built from there misses setup by 0.2 ps at one input path, so its sign-off run and the final top's levels check fail. The release therefore rests on the layouts of `route-r11`, not on a rebuild, and the commit does not rebuild its final merge to a pass (open, below). Figures for the base revision come from `route-r10` (flow of `83410dd`), those for the final revision from `route-r11` (`fb8dde8`), except where a row names another run; between the two commits the flow changed only in the ECO's setup limit and in the Makefile (a dependency and a comment).
+**Every level of both revisions passes sign-off at commit `47b7962`** (run `route-r14`, record `runs/route-r14.rst`): each level's whole `signoff run ... --record` ends in SIGNOFF PASS, both revisions' own checks pass, `make compare` passes at every level and `make handoff` writes its 12 files at every level of both revisions. The figures below come from that run unless a row names another. The counter partitions' layouts are those of run `route-r13` (record `runs/route-r13.rst`), whose stages up to the ECO had the same inputs; `route-r14` took that build folder on with the ECO's new rounds (`21decbc`) and a change to the top's clock tree (`47b7962`). Commits after `47b7962` change documents and run records only. No layout was patched by hand or by a script outside the flow: every ECO is the flow's own stage (`flow/eco.tcl`), so no patch or metal-change script is kept. The release runs (`signoff run --release`) on `route-r14`'s layouts gave `crux_sched` base PASS, `crux_sched` final PASS, `crux_merge` base PASS and `crux_merge` final PASS; those of `crux_pmu` base and `crux_pmu` final were still running at landing and gave no verdict.
+
+Release 1.0 was declared at commit `fb8dde8` on run `route-r11`. Its layouts carry four faults that were mended afterwards, and the layouts of `route-r14` replace them:
+
+- the record FIFOs kept a record in the macros' read port between reads, which neither the macro's Liberty view nor the kit's model holds; a spare register now takes it;
+- a read on the AXI4-Lite slave waited behind every write that arrived while it waited; at most one write now passes a waiting read;
+- the shared-unit source lost its fifth sample after an enable with the trace port ready; its merge queue now has 6 entries;
+- the top's constraints left no skew window between the `clk` and `axi_clk` pins; 25 ps either way is now in the uncertainty of every path between the two clocks, and the integration guide makes it a requirement on the cluster's clock tree.
 
 | target | required | base revision | final revision | run |
 |---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | `crux_sched` PASS (28 checks), `crux_merge` PASS (28), `crux_pmu` PASS (29, levels and lock among them) | `crux_sched` PASS (29, frozen among them), `crux_merge` PASS (29), `crux_pmu` PASS (30, levels and frozen among them) | `route-r10` (base, final counter partition), `route-r11` |
-| release (`signoff run --release`) | SIGNOFF PASS at every level | PASS (29, 29, 30 checks) | PASS (30, 30, 31 checks) | `route-r11`, at `fb8dde8` |
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | +30.3 ps, +3.0 ps, +11.1 ps (counter partition, merge, top) | +13.4 ps, +4.4 ps, +20.4 ps | sign-off, `route-r10`; final merge and top `route-r11` |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | +2.1 ps, +2.0 ps, +2.2 ps | +2.4 ps, +1.8 ps, +2.3 ps | sign-off, as above |
-| setup and hold, flat across the levels | WNS at least 0 | setup +4.6 ps (crossings +4.6 ps, inside the merge +4.7 ps), hold +2.0 ps at FF | setup +7.3 ps inside the merge (crossings +9.0 ps), hold +1.8 ps at FF (crossings +22.5 ps) | `flow/flat_timing.py`, `route-r10` (base), `route-r11` (final) |
-| clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 555.1 ps, axi_clk 567.5 ps | core_clk 551.3 ps, axi_clk 567.7 ps | `flow/flat_timing.py`, as above |
-| clock skew, flat | at most 100 ps | core_clk 74.5 ps, axi_clk 19.6 ps | core_clk 59.4 ps, axi_clk 19.2 ps | `flow/flat_timing.py`, as above |
-| clock slew at TT | at most 60 ps | 49.8 ps, 54.9 ps, 41.0 ps | 38.8 ps, 51.3 ps, 20.5 ps | sign-off, as above |
-| detailed route | no violation | sign-off DRC clean at every level (on the windows that its deck runs); the router's count 0 after every route, ECO routes included | the same | sign-off and router, `route-r10`, `route-r11` |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | `crux_sched` PASS (28 checks), `crux_merge` PASS (28), `crux_pmu` PASS (29, levels and lock among them) | `crux_sched` PASS (29, frozen among them), `crux_merge` PASS (29), `crux_pmu` PASS (30, levels and frozen among them) | `route-r14` |
+| release (`signoff run --release`) | SIGNOFF PASS at every level | `crux_sched` PASS (29 checks), `crux_merge` PASS (29 checks), `crux_pmu` not finished at landing | `crux_sched` PASS (30 checks), `crux_merge` PASS (30 checks), `crux_pmu` not finished at landing | `route-r14` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | +15.3 ps, +5.2 ps, +40.4 ps (counter partition, merge, top) | +17.0 ps, +4.2 ps, +25.3 ps | sign-off, `route-r14` |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | +2.3 ps, +2.3 ps, +2.0 ps (all at FF) | +2.2 ps, +2.1 ps, +2.2 ps | sign-off, `route-r14` |
+| setup and hold, flat across the levels | WNS at least 0 | setup +5.3 ps inside the merge (crossings +29.9 ps), hold +2.0 ps at FF on the register bridge (crossings +20.2 ps) | setup +4.6 ps inside the merge (crossings +16.1 ps), hold +2.1 ps at FF inside the merge (crossings +11.5 ps) | `flow/flat_timing.py`, `route-r14` |
+| crossings between `core_clk` and `axi_clk` with the 25 ps pin window | WNS at least 0 | setup +250.3 / +174.3 ps, hold +2.0 / +26.3 ps at FF (core to AXI / AXI to core) | setup +204.9 / +133.4 ps, hold +2.2 / +17.3 ps at FF | `flow/flat_timing.py`, `route-r14` |
+| clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 549.3 ps, axi_clk 568.6 ps | core_clk 550.4 ps, axi_clk 539.3 ps | `flow/flat_timing.py`, `route-r14` |
+| clock skew, flat | at most 100 ps | core_clk 66.5 ps, axi_clk 19.7 ps | core_clk 70.3 ps, axi_clk 18.9 ps | `flow/flat_timing.py`, `route-r14` |
+| clock slew at TT | at most 60 ps | 42.5 ps, 59.7 ps, 36.7 ps | 41.8 ps, 44.0 ps, 33.6 ps | sign-off, `route-r14` |
+| detailed route | no violation | sign-off DRC clean at every level (on the windows that its deck runs); the router's count 0 after every route, ECO routes included | the same | sign-off and router, `route-r13` and `route-r14` |
 | trace throughput, every source backlogged | 1 record per cycle | 1.0 | 1.0 | bench `workload` in the sign-off runs |
 | drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | 1.0 | bench `burst` |
 | capture latency without contention | at most 8 cycles | 2 | 2 | bench `events`, `order` |
-| idle power, profiling off and drained | at most 14% of full load | 10.46% (4.795 of 45.831 mW) | 10.42% (4.948 of 47.467 mW) | `tests/power`, `route-r10` (base), `route-r11` (final) |
-| static IR drop | 1% in a partition, 2% at the top | 0.21%, 0.22%, 0.64% | 0.16%, 0.27%, 0.64% | sign-off, as above |
-| utilization | counter partition 51% (base), 55% (final); merge 53% (base), 56% planned for the final | 50.62%, 52.22% | 54.55%, 53.88% (the final adds less logic to the merge than planned) | `flow/measure.py` in `make own-checks` |
-| placed cells, all levels | about 117,000 | 141,973 (4 x 23,188 of the counter partition, 41,064 of the merge, 8,157 of the top's own), 21% over, at the floor of 12 counters a partition (pending) | 151,063 (4 x 25,067, 42,610, 8,185), 29% over (pending) | sign-off's count, as above |
+| idle power, profiling off and drained | at most 14% of full load | 10.17% (4.849 of 47.661 mW) | 9.72% (4.782 of 49.176 mW) | `tests/power`, `route-r14` |
+| static IR drop | 1% in a partition, 2% at the top | 0.15%, 0.31%, 0.64% | 0.15%, 0.25%, 0.65% | sign-off, `route-r14` |
+| utilization | counter partition 51% (base), 55% (final); merge 53% (base), 56% planned for the final | 52.26%, 55.47% | 56.09%, 55.47% | `flow/measure.py` in `make own-checks` |
+| placed cells, all levels | about 117,000 | 148,987 (4 x 24,115 of the counter partition, 43,502 of the merge, 9,025 of the top's own), 27% over, at the floor of 12 counters a partition (pending) | 156,343 (4 x 25,870, 43,676, 9,187), 34% over (pending) | sign-off's count, `route-r14` |
 | outline | about 2:1, long side north | 340.848 x 169.29 um, 2.013:1 | the same (frozen) | `flow/measure.py` |
 | channels between partitions | at most 12 um | 11.664 um | the same | `flow/measure.py` |
-| scan chains | at most 300 flops | 172 (counter partition), 281 to 282 (merge), and 118 chains of 52 to 282 flops through the top's scan ports, 0 wrong bits | 185 to 186, 283 to 284, 118 of 52 to 284 | `make scan-shift`, `route-r10`; final shift simulation passed again in `route-r11` |
-| SLVT share | at most 35% of cells | 8.98%, 15.64%, 8.18% (10.86% of the design) | 10.02%, 10.65%, 9.15% (10.15% of the design) | `flow/measure.py` |
-| `make signoff` time, both revisions from an empty build | about 5 hours | 5 h 43 min (`route-r12`, unattended, 14:36 to 20:19); the incremental release run `route-r11` took 1 h 56 min | the same target | `route-r12`, `route-r11` |
+| scan chains | at most 300 flops | 177 to 178 (counter partition), 293 to 294 (merge), and 118 chains of 53 to 294 flops through the top's scan ports, 0 wrong bits | 191 to 192, 294 to 295, 118 of 53 to 295 | `make scan-shift`, `route-r14` |
+| SLVT share | at most 35% of cells | 9.65%, 9.77%, 7.61% (9.56% of the design) | 10.31%, 9.25%, 7.54% (9.85% of the design) | `flow/measure.py`, `route-r14` |
+| `make signoff` time, both revisions from an empty build | about 5 hours | not measured at `47b7962`: `route-r13` and `route-r14` were started stage by stage and stopped and restarted on the way; the release commit took 5 h 43 min (`route-r12`) | the same target | `route-r12` |
 
 What is closed:
-- The specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (15, 15 and 16 bench runs at the counter partition, merge and top, 99% of lines and branches, mutants 28, 29 and 27 of 30).
-- Both revisions at every level, in one outline: whole sign-off runs SIGNOFF PASS at `crux_sched`, `crux_merge` and `crux_pmu` (levels, lock and, in the final, frozen among the checks), and `signoff run --release` PASS on all six level and revision pairs at `fb8dde8` (`route-r11`).
-- The final merge's setup, hold and slew misses of `route-r10` (-54.6 ps, -4.7 ps, one pin at 325.4 ps): the ECO no longer stops short of a setup miss over 50 ps, and in `route-r11` it repaired the same routed database to +4.4 ps and +1.8 ps at sign-off (150 setup and 7 hold flavour swaps, 17 cells resized, 19 nets rerouted, the router's count 0).
-- Both revisions' own checks (`make own-checks`: the measures, scan shift, the four-state reset simulation, `LOST` saturation, flat timing and idle power): base in `route-r10`, final in `route-r11`. `make compare` passes at every level (`route-r11`), and `make handoff` builds 12 files at every level of both revisions.
-- The base merge's clock slew of `route-r9` (73.9 ps), closed by the tree stage's leaf centring: 54.9 ps at TT, 0 of 6,199 pins over 60 (`route-r10`).
-- Detailed routes end clean: every route of `route-r10`, `route-r11` and `route-r12`, main and ECO, ended at 0 violations by the router's own count, and a route that does not gets its reported nets rerouted (at most twice) and then stops the stage (`flow/route_check.tcl`).
-- `make signoff` runs to its end on its own: in `route-r11` it ended with exit status 0, its second phase no longer runs the own checks again (their target now hangs on the levels' GDS files), and it orders its routes so that at most three run at once.
+- The specification, interface and review table; the Murphi models; the full-size RTL of both revisions with its bench (12 bench runs at every level, 15 tests among them, 99% of lines and branches, mutants 28, 29 and 27 of 30 in the base, and 26 of 30 at the final top).
+- The four faults above, each with a bench test that fails before its repair (`fifo_hold` and every run that fills a FIFO's output queue, `axi_order`, `shared_enable`) or an own check that fails without it (flat timing's check of the pin window).
+- Both revisions at every level, in one outline, at `47b7962`: whole sign-off runs SIGNOFF PASS at `crux_sched`, `crux_merge` and `crux_pmu` (levels, lock and, in the final, frozen among the checks), both revisions' own checks (`make own-checks`: the measures, scan shift, the four-state reset simulation, `LOST` saturation, flat timing and idle power), `make compare` at every level and `make handoff` at every level of both revisions (`route-r14`).
+- The merges' setup and slew misses of `route-r13` (-1.9 ps and 4 pins up to 2.0 ps over in the base, -5.7 ps in the final): the ECO's routed rounds took them to +5.2 ps and +4.2 ps at sign-off.
+- The top's clock slew (122.9 ps at TT on one register, 116 um from its leaf driver, in `route-r14`'s first top runs): 36.7 ps and 33.6 ps with a driver copy for far sinks.
+- Detailed routes end clean: every route of `route-r14`, main and ECO, ended at 0 violations by the router's count; `route-r13`'s base top ECO route, which kept 5 shorts, is the case that the ECO's last rerouting round (the nets of the cells around the violations) was added for.
 
 What is open:
-- The placed-cell count, 141,973 (base) and 151,063 (final) against about 117,000, stands in `signoff/pending` with its breakdown by class.
-- A build of the release commit from an empty folder does not reproduce the release: in `route-r12` the final merge missed setup by 0.2 ps at SS (`src0_valid` into source 0's first entry's clock gate, one endpoint) and the final top failed levels on it; flat timing of that final revision passed (+5.5 ps; every crossing at least +15.3 ps). The cause is that the hold stage does not repeat exactly (below), and that the final merge's ECO leaves less margin (+4.4 ps in `route-r11`) than two builds differ by. Not yet attempted: a deterministic hold stage, and an ECO that keeps repairing until it meets a margin.
-- `make signoff` from an empty folder took 5 h 43 min in `route-r12`, over the aim of about 5 hours; the final merge's detailed route (2 h 24 min, after the final counter partition's) is the long pole.
+- The placed-cell count, 148,987 (base) and 156,343 (final) against about 117,000, stands in `signoff/pending` with its breakdown by class.
+- `make signoff` from an empty folder has not been timed at `47b7962`. It took 5 h 43 min at the release commit (`route-r12`), over the aim of about 5 hours, and the merges' ECOs now take up to two routed rounds more.
+- A build from an empty folder has not been made at `47b7962`, so whether it gives `route-r14`'s layouts again is not known (`route-r12` found the hold stage writing different databases in the final revision; `route-r13` found it repeating, below).
+- The final top's mutation run leaves a fourth survivor, bit 1 of one counter's two-event match sum in `u_sched3` stuck at 0 (two matching events in one cycle count 1 instead of 2); no test at the top kills it yet.
+- Release runs (`signoff run --release`) on `route-r14`'s layouts: `crux_pmu` base and `crux_pmu` final gave no verdict before landing (started at 19:01 at `-j 2` each, beside each other); no release has been declared on these layouts.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
-- Runs do not always repeat exactly: the hold stage (`flow/hold.tcl`), from the same tree database and thread count, writes different databases from run to run. Its `optimize_mirroring` reported 10,112, 10,113 and 10,112 mirrored cells in the final counter partition in `route-r9`, `route-r10` and `route-r12`; the final merge's database differed in `route-r12` with a log the same line for line. The cause was not traced further. The flow's content stamps take a stage's output as current whatever it came out as, so an incremental run does not show this. The final merge's ECO read -54.6 ps where `route-r9`'s read -41.7 ps, on flows that differ only in the tree stage's leaf centring, which moved 6 leaf drivers.
-- The flow's global-route estimate is kinder than the extracted route: the final merge read -8.2 ps after its global-route repair and -54.6 ps at the ECO in `route-r10`; the final top read -11.6 ps and +20.4 ps the other way in `route-r11`. The merge's gap was not traced to its cause; the ECO on the extracted route repairs it.
+- Runs do not always repeat exactly: the hold stage (`flow/hold.tcl`), from the same tree database and thread count, writes different databases from run to run. Its `optimize_mirroring` reported 10,112, 10,113 and 10,112 mirrored cells in the final counter partition in `route-r9`, `route-r10` and `route-r12`; the final merge's database differed in `route-r12` with a log the same line for line. In `route-r13` the hold stage wrote the same database three times from the same input for the final counter partition and the final merge, so what made `route-r12`'s runs differ is not known. The flow's content stamps take a stage's output as current whatever it came out as, so an incremental run does not show this. The final merge's ECO read -54.6 ps where `route-r9`'s read -41.7 ps, on flows that differ only in the tree stage's leaf centring, which moved 6 leaf drivers.
+- The flow's global-route estimate is kinder than the extracted route: the final merge read -8.2 ps after its global-route repair and -54.6 ps at the ECO in `route-r10`; the final top read -11.6 ps and +20.4 ps the other way in `route-r11`. In `route-r13` the merges' extracted routes read 48 and 90 ps worse than their global-route estimates. The merge's gap was not traced to its cause; the ECO on the extracted route repairs it.
 - The flow's 15 ps budget margin rests on one measured spread of the budgets' reference register (12.4 ps, final merge, `route-r8`). It makes the flow's repairs stronger on port paths in every level: the final counter partition read +4.0 ps after placement (+20.9 ps in `route-r8`), and both merges -5 to -6 ps after the hold stage.
 - OpenROAD's `write_timing_model` leaves the constraints' derates out of the models' setup and hold arcs. `flow/views.tcl` moves each input's arcs by the derates' cost.
-- The base merge's binding path runs from the counters' packed register `u_shared.counts[482]_reg` to the register window's loss register (+3.0 ps at sign-off); flat timing reads +4.7 ps inside the merge and +4.6 ps on the crossing from `u_sched0/rec_valid_reg` into the merge (`route-r10`). The final merge's binding path at sign-off runs from the shared-unit input's reset register `g_source[0].u_input.rst_n_reg` to counter 19's clock gate enable (+4.4 ps, `route-r11`); flat timing reads +7.3 ps inside the merge.
-- An ECO that moves or adds cells makes the router's first pass dirty; the ECO swaps flavours first, which keeps every wire. A route that ends with violations now has its reported nets rerouted (at most twice) before the stage fails; on `route-r9`'s base merge one such round took 394 violations to 0 in 13 minutes, and no route of `route-r10` or `route-r11` needed one.
+- The merges bind setup: +5.2 ps (base) and +4.2 ps (final) at sign-off, and flat timing reads +5.3 ps and +4.6 ps inside the merge (`route-r14`). Inputs that reach a clock gate's enable have about 200 ps less than inputs that reach a flop, since the gates are clocked ahead of their registers; in `route-r13` the final merge missed by 5.7 ps on such a path (`src1_valid`). Hold at FF across the pin window reads +2.0 ps (base) and +2.2 ps (final) on the register bridge in flat timing.
+- The ECO's routed rounds stop when the result meets or after three rounds, not when a round changes nothing: in `route-r14` the final top's hold stood at +1.3 ps in the flow's view against the 2 ps margin, no repair moved it, and rounds 2 and 3 routed and extracted an unchanged design (sign-off read +2.2 ps). The weak-driver repair resizes flops as well as gates.
+- An ECO that moves or adds cells makes the router's first pass dirty; the ECO swaps flavours first, which keeps every wire. A route that ends with violations now has its reported nets rerouted (at most twice) before the stage fails; on `route-r9`'s base merge one such round took 394 violations to 0 in 13 minutes, and no route of `route-r10` or `route-r11` needed one. `route-r13`'s base top ECO route kept 5 shorts through both rounds; the ECO now removes the wires of every cell within 1 um of such violations for one more route, which `route-r14` did not need.
 - The ECO takes the clock nets' non-default rules off before it routes, since the reloaded clock wires break that rule's spacing against the rails in the router's own check; the ECO's new wires beside them are held to the LEF's spacing, which sign-off holds every net to.
-- The merge's detailed route took 1 h 56 min (base) and 2 h 2 min (final) in `route-r10`, with up to three routes and several sign-off runs sharing the 15 cores, over the review's aim of about 1.5 hours.
+- The merge's detailed route took about 1 h 35 min side by side in `route-r13` (1 h 56 min and 2 h 2 min in `route-r10`), over the review's aim of about 1.5 hours. Two merge ECO routes at once reached about 20 GB each in `route-r14`, and beside two sign-off runs the kernel stopped one for memory.
 - `LOST` saturation is tested by a unit bench of the register window (`make lost-saturation`), since the top-level bench cannot reach 2^32 losses in its time. An enable shorter than 5 cycles cannot be produced from the ports, since the AXI slave accepts one write every 10 cycles, so only the timestamp assertion covers it.
-- Mutants that survive: in the counter partition `path_live` stuck at 1 (it needs an enable of one cycle) and the `configured` term of one counter stuck at 1 (it only stops two increments already in the match pipeline inside the 4 cycles that the interface leaves free); in the merge bit 29 of the `LOST` read (it needs 2^29 losses; `make lost-saturation` covers it) and the inverted reset term of the leave registers' gate (it changes only the state at power-up); at the top `u_bridge.axi_running` stuck at 1 (not visible with legal reset lengths), the reset term of an input queue's watermark and the null-hold term in the record output (it moves a record by a cycle, which the specification leaves free).
+- Mutants that survive: in the counter partition `path_live` stuck at 1 (it needs an enable of one cycle) and the `configured` term of one counter stuck at 1 (it only stops two increments already in the match pipeline inside the 4 cycles that the interface leaves free); in the merge bit 29 of the `LOST` read (it needs 2^29 losses; `make lost-saturation` covers it) and the inverted reset term of the leave registers' gate (it changes only the state at power-up); at the top `u_bridge.axi_running` stuck at 1 (not visible with legal reset lengths), the reset term of an input queue's watermark and the null-hold term in the record output (it moves a record by a cycle, which the specification leaves free); at the final top, in `route-r14`, bit 1 of a counter's two-event match sum in `u_sched3` stuck at 0, which no bench run kills (open, above).
 - The partitions' checks arm after 5 cycles of reset in a row; a shorter reset is outside the interface and leaves them unarmed rather than failing.
-- The shared-unit source queues its samples in 4 entries while the partitions' bounds catch up, so a burst of more than 4 shared-unit overflows loses samples even with the trace port ready. The interface states this.
+- The shared-unit source has no sample buffer, and its 6-entry merge queue covers the cycles after an enable in which the partitions' bounds are not yet known. No shared-unit sample is lost while the trace port is ready and no older record of another source is waiting. While the shared-unit counters overflow in every cycle, each record of another source that leaves ahead of them keeps one more sample waiting, so steady traffic from other sources can still fill the queue and lose shared-unit samples. The interface states this rule.
 
 ## Using it
 
