@@ -115,8 +115,10 @@ Release runs
     SIGNOFF PASS crux_sched-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS crux_merge-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS crux_merge-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    crux_pmu-base: no verdict; the run had not ended at landing
-    crux_pmu-final: no verdict; the run had not ended at landing
+    SIGNOFF PASS crux_pmu-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    crux_pmu-final: no verdict; the kernel stopped the run for memory at 19:12, after 16 checks, and it was not run again
+
+The base top's ended at 20:47.
 
 How it ran
 ----------
