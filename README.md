@@ -28,7 +28,7 @@ Release 1.0 was declared at commit `fb8dde8` on run `route-r11`. Its layouts car
 | clock insertion, flat | core 595 ps, AXI 714 ps | core_clk 549.3 ps, axi_clk 568.6 ps | core_clk 550.4 ps, axi_clk 539.3 ps | `flow/flat_timing.py`, `route-r14` |
 | clock skew, flat | at most 100 ps | core_clk 66.5 ps, axi_clk 19.7 ps | core_clk 70.3 ps, axi_clk 18.9 ps | `flow/flat_timing.py`, `route-r14` |
 | clock slew at TT | at most 60 ps | 42.5 ps, 59.7 ps, 36.7 ps | 41.8 ps, 44.0 ps, 33.6 ps | sign-off, `route-r14` |
-| detailed route | no violation | sign-off DRC clean at every level (on the windows that its deck runs); the router's count 0 after every route, ECO routes included | the same | sign-off and router, `route-r13` and `route-r14` |
+| detailed route | no violation | sign-off DRC clean at every level (on the windows that its deck runs); the router's count 0 after every route of these layouts, ECO routes included (the partitions' detailed routes from `route-r13`, every other route from `route-r14`; `route-r13`'s base top ECO route, since replaced, kept 5) | the same | sign-off and router, `route-r13` and `route-r14` |
 | trace throughput, every source backlogged | 1 record per cycle | 1.0 | 1.0 | bench `workload` in the sign-off runs |
 | drain of one scheduler's overflowing counters | at most 1 cycle per counter | 1.0 | 1.0 | bench `burst` |
 | capture latency without contention | at most 8 cycles | 2 | 2 | bench `events`, `order` |
