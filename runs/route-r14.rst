@@ -116,9 +116,12 @@ Release runs
     SIGNOFF PASS crux_merge-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS crux_merge-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS crux_pmu-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    crux_pmu-final: no verdict; the kernel stopped the run for memory at 19:12, after 16 checks, and it was not run again
+    crux_pmu-final: no verdict; the kernel stopped the run for memory at 19:12, after 16 checks
 
-The base top's ended at 20:47.
+The base top's ended at 20:47. The final top's ran again alone at ``acf3c41`` (``-j 8``), from 21:25 to 21:59,
+and passed::
+
+    SIGNOFF PASS crux_pmu-final: 31 passed; not applicable: antenna, rebuilt, faults
 
 How it ran
 ----------

@@ -8,7 +8,7 @@ The routed top, base revision (run `route-r14`): the four counter partitions and
 
 ## Status
 
-**Every level of both revisions passes sign-off at commit `47b7962`** (run `route-r14`, record `runs/route-r14.rst`): each level's whole `signoff run ... --record` ends in SIGNOFF PASS, both revisions' own checks pass, `make compare` passes at every level and `make handoff` writes its 12 files at every level of both revisions. The figures below come from that run unless a row names another. The counter partitions' layouts are those of run `route-r13` (record `runs/route-r13.rst`), whose stages up to the ECO had the same inputs; `route-r14` took that build folder on with the ECO's new rounds (`21decbc`) and a change to the top's clock tree (`47b7962`). Commits after `47b7962` change documents and run records only. No layout was patched by hand or by a script outside the flow: every ECO is the flow's own stage (`flow/eco.tcl`), so no patch or metal-change script is kept. The release runs (`signoff run --release`) on `route-r14`'s layouts gave `crux_sched` base PASS, `crux_sched` final PASS, `crux_merge` base PASS, `crux_merge` final PASS and `crux_pmu` base PASS; that of `crux_pmu` final was stopped by the kernel for memory at 19:12, with all six running side by side, and gave no verdict. It was not run again before landing.
+**Every level of both revisions passes sign-off at commit `47b7962`** (run `route-r14`, record `runs/route-r14.rst`): each level's whole `signoff run ... --record` ends in SIGNOFF PASS, both revisions' own checks pass, `make compare` passes at every level and `make handoff` writes its 12 files at every level of both revisions. The figures below come from that run unless a row names another. The counter partitions' layouts are those of run `route-r13` (record `runs/route-r13.rst`), whose stages up to the ECO had the same inputs; `route-r14` took that build folder on with the ECO's new rounds (`21decbc`) and a change to the top's clock tree (`47b7962`). Commits after `47b7962` change documents and run records only. No layout was patched by hand or by a script outside the flow: every ECO is the flow's own stage (`flow/eco.tcl`), so no patch or metal-change script is kept. The release runs (`signoff run --release`) on `route-r14`'s layouts gave `crux_sched` base PASS, `crux_sched` final PASS, `crux_merge` base PASS, `crux_merge` final PASS and `crux_pmu` base PASS; that of `crux_pmu` final, stopped by the kernel for memory with all six running side by side, passed when run again alone at `acf3c41`.
 
 Release 1.0 was declared at commit `fb8dde8` on run `route-r11`. Its layouts carry four faults that were mended afterwards, and the layouts of `route-r14` replace them:
 
@@ -20,7 +20,7 @@ Release 1.0 was declared at commit `fb8dde8` on run `route-r11`. Its layouts car
 | target | required | base revision | final revision | run |
 |---|---|---|---|---|
 | sign-off (`signoff run`, whole) | SIGNOFF PASS at every level | `crux_sched` PASS (28 checks), `crux_merge` PASS (28), `crux_pmu` PASS (29, levels and lock among them) | `crux_sched` PASS (29, frozen among them), `crux_merge` PASS (29), `crux_pmu` PASS (30, levels and frozen among them) | `route-r14` |
-| release (`signoff run --release`) | SIGNOFF PASS at every level | `crux_sched` PASS (29 checks), `crux_merge` PASS (29 checks), `crux_pmu` PASS (30 checks) | `crux_sched` PASS (30 checks), `crux_merge` PASS (30 checks), `crux_pmu` no verdict (stopped by the kernel for memory) | `route-r14` |
+| release (`signoff run --release`) | SIGNOFF PASS at every level | `crux_sched` PASS (29 checks), `crux_merge` PASS (29 checks), `crux_pmu` PASS (30 checks) | `crux_sched` PASS (30 checks), `crux_merge` PASS (30 checks), `crux_pmu` PASS (31 checks, run again alone at `acf3c41`) | `route-r14` |
 | setup at SS, 5% OCV, 27 ps uncertainty | WNS at least 0 | +15.3 ps, +5.2 ps, +40.4 ps (counter partition, merge, top) | +17.0 ps, +4.2 ps, +25.3 ps | sign-off, `route-r14` |
 | hold at SS, TT and FF, 8 ps uncertainty | WNS at least 0 | +2.3 ps, +2.3 ps, +2.0 ps (all at FF) | +2.2 ps, +2.1 ps, +2.2 ps | sign-off, `route-r14` |
 | setup and hold, flat across the levels | WNS at least 0 | setup +5.3 ps inside the merge (crossings +29.9 ps), hold +2.0 ps at FF on the register bridge (crossings +20.2 ps) | setup +4.6 ps inside the merge (crossings +16.1 ps), hold +2.1 ps at FF inside the merge (crossings +11.5 ps) | `flow/flat_timing.py`, `route-r14` |
@@ -55,7 +55,7 @@ What is open:
 - `make signoff` from an empty folder has not been timed at `47b7962`. It took 5 h 43 min at the release commit (`route-r12`), over the aim of about 5 hours, and the merges' ECOs now take up to two routed rounds more.
 - A build from an empty folder has not been made at `47b7962`, so whether it gives `route-r14`'s layouts again is not known (`route-r12` found the hold stage writing different databases in the final revision; `route-r13` found it repeating, below).
 - The final top's mutation run leaves a fourth survivor, bit 1 of one counter's two-event match sum in `u_sched3` stuck at 0 (two matching events in one cycle count 1 instead of 2); no test at the top kills it yet.
-- The final top's release run (`signoff run --release`) on `route-r14`'s layout gave no verdict: it was stopped by the kernel for memory at 19:12, with all six release runs started side by side at 19:01 (`-j 2` each), and was not run again. No release has been declared on these layouts.
+- No release has been declared on `route-r14`'s layouts, although the release runs pass at every level of both revisions.
 
 Known weaknesses, found in the runs and their reports, none of them hidden by a waiver:
 
