@@ -2546,6 +2546,7 @@ module crux_pmu_tb;
       stop_and_check();
     end
     stall_extremes = 1'b0;
+    pair_counts();
 
     // overflow of every scheduler counter in one cycle, then twice in
     // consecutive cycles: all but the counter picked first lose the second
@@ -2626,6 +2627,67 @@ module crux_pmu_tb;
     select_windows();
     select_off(6'h00);
     select_off(6'h25);
+  endtask
+
+  // Every scheduler counter counts sets of warps in which whole pairs, fours and eights match
+  // together, so that every input bit of its population count is used, and each COUNT is read
+  // back against the model. Even counters count ACTIVE and odd ones a stall reason, then the two
+  // trade places with every warp active and the warps outside the set stalled for another
+  // reason. The slot masks admit every warp.
+  task automatic pair_counts();
+    localparam longint PERIOD = 64'h100_0000;
+    logic [15:0] sets [$];
+    logic [3:0] reasons [4];
+    logic [47:0] driven;
+    logic [47:0] value;
+    bit active_code;
+    sets = '{16'hFFFF, 16'hCCCC, 16'h3333, 16'h5555, 16'hAAAA, 16'h7777, 16'hEEEE, 16'h4444,
+             16'h1111, 16'hF0F0, 16'h0F0F, 16'hFF00, 16'h00FF, 16'h0101, 16'h1010};
+    all_direct();
+
+    for (int round = 0; round < 2; round++) begin
+      // Slots 0 to 3 in every four warps, then one slot for a whole scheduler
+      for (int s = 0; s < 4; s++) begin
+        reasons[s] = (round == 0) ? 4'(15 - s) : 4'(1 + s);
+        direct[s].warp_ctx = (round == 0) ? 32'hE4E4_E4E4 : {16{2'(s)}};
+        for (int n = 0; n < counters; n++)
+          configure(s, n, ((n + round) % 2 == 0) ? EVENT_ACTIVE : 6'h10 + 6'(reasons[s]), PERIOD,
+                    (round == 0) ? 4'hF : 4'(1 << s) | random_mask());
+      end
+      set_profiling(1'b1);
+
+      // Each set held for a different number of cycles
+      foreach (sets[i]) begin
+        for (int s = 0; s < 4; s++)
+          for (int w = 0; w < WARPS; w++) begin
+            direct[s].warp_active[w] = sets[i][w] || round == 1;
+            direct[s].warp_stall[4*w +: 4] = sets[i][w] ? reasons[s] : (round == 1) ? ~reasons[s] : 4'h0;
+          end
+        tick(8 + i);
+      end
+      for (int s = 0; s < 4; s++) begin
+        direct[s].warp_active = '0;
+        direct[s].warp_stall = '0;
+      end
+
+      set_profiling(1'b0);
+      wait_drained(1000);
+      check_lost_registers();
+      for (int s = 0; s < 4; s++)
+        for (int n = 0; n < counters; n++) begin
+          active_code = (n + round) % 2 == 0;
+          driven = 48'(-PERIOD);
+          foreach (sets[i]) driven += 48'((8 + i) * ((active_code && round == 1) ? WARPS : $countones(sets[i])));
+          if (model.count[s][n] != driven)
+            fail($sformatf("bench: counter %0d of scheduler %0d in warp-set round %0d counted %0d warps in the model, %0d were driven",
+                           n, s, round, 48'(model.count[s][n] + 48'(PERIOD)), 48'(driven + 48'(PERIOD))));
+          read_count(s, n, value);
+          if (value != model.count[s][n])
+            fail($sformatf("counter %0d of scheduler %0d on event %02h, warp-set round %0d: COUNT %012h, expected %012h (%0d warps apart)",
+                           n, s, model.event_code[s][n], round, value, model.count[s][n],
+                           longint'($signed(value - model.count[s][n]))));
+        end
+    end
   endtask
 
   // Each shared counter takes every event code in turn, under sparse random events, so that
