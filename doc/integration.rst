@@ -435,7 +435,7 @@ timed with the 25 ps pin window, meet hold at FF by +2.0 ps (base) and +2.2 ps (
 ``axi_clk``. Every detailed route of the run ended at no violation by the router's own count. The views to
 integrate are those of ``route-r14``'s layouts. Release 1.0 (``fb8dde8``, run ``route-r11``) predates the repairs
 to the record FIFOs, the AXI4-Lite slave's read order, the shared-unit queue and the pin window, and its views are
-not to be integrated. ``signoff run --release`` passed at every level of both revisions. No release has been declared on these layouts.
+not to be integrated. ``signoff run --release`` passed at every level of both revisions at commit ``c5714ae`` (run ``route-r15``). No release has been declared on these layouts.
 Sign-off times the top with the partitions' timing views as given and does not compare a view with
 its layout, so the flat timing of ``make flat`` is the check that covers that.
 

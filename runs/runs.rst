@@ -791,5 +791,17 @@ Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) 
      - 9,187 (own)
      - 1,138
 
+   * - ``route-r15``
+     - ``acf3c41`` (flow as ``47b7962``), from an empty folder
+     - ``crux_sched`` base
+     - GDS, SIGNOFF PASS (28), one hold-stage mirroring apart from ``route-r14``
+     - +16.3 (sign-off)
+     - 0 (sign-off)
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 24,113
+     - 3,516
+
 Records: ``place-c16.rst``, ``place-c12.rst``, ``route-r1.rst``, ``route-r2.rst``, ``route-r3.rst``,
-``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst``, ``route-r10.rst``, ``route-r11.rst``, ``route-r12.rst``, ``route-r13.rst`` and ``route-r14.rst``.
+``route-r4.rst``, ``route-r5.rst``, ``route-r6.rst``, ``route-r7.rst``, ``route-r8.rst``, ``route-r9.rst``, ``route-r10.rst``, ``route-r11.rst``, ``route-r12.rst``, ``route-r13.rst``, ``route-r14.rst`` and ``route-r15.rst``.
