@@ -141,4 +141,4 @@ What was not run or not met
 - ``make signoff`` from an empty folder was not run at ``47b7962``, so its time and whether it gives these layouts
   again are not known.
 - The final top's mutation run left a fourth survivor (bit 1 of a counter's two-event match sum in ``u_sched3``
-  stuck at 0), for which no test was written in this pass.
+  stuck at 0), for which no test was written in this pass. ``route-r15`` adds one.
